@@ -1,0 +1,25 @@
+module fakeram7_256x32 (
+  input  logic          clk,
+  input  logic          ce_in,
+  input  logic          we_in,
+  input  logic [7:0]    addr_in,
+  input  logic [31:0]   wd_in,
+  output logic [31:0]   rd_out
+);
+
+  logic [31:0] memory [256];
+
+  // read data is only defined in the cycle after a read; after an idle or
+  // write cycle it is inverted so that a design relying on it fails
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in) begin
+      memory[addr_in] <= wd_in;
+    end
+    if (ce_in && !we_in) begin
+      rd_out <= memory[addr_in];
+    end else begin
+      rd_out <= ~rd_out;
+    end
+  end
+
+endmodule
