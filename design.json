@@ -22,24 +22,69 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "hclk", "period_ns": 2.0, "target_ns": 2.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "binner_tb",
-    "files": ["tb/binner_tb.sv"],
+    "files": [
+      "tb/binner_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases/*.hex"],
+    "data": [
+      "tests/cases/*.hex"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=directed +hclk_phase_ps=130",
+      "+test=flush +hclk_phase_ps=370",
+      "+test=random +seed=1 +hclk_phase_ps=610",
+      "+test=random +seed=2 +hclk_phase_ps=1450",
+      "+test=workload +hclk_phase_ps=890",
+      "+test=sorted +hclk_phase_ps=250",
+      "+test=stall +hclk_phase_ps=1720",
+      "+test=core_reset +seed=3 +hclk_phase_ps=450",
+      "+test=core_reset +seed=4 +hclk_phase_ps=1610",
+      "+test=ahb_reset +seed=5 +hclk_phase_ps=1130",
+      "+test=registers +hclk_phase_ps=1310"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/binner_model.py",
-  "macros": ["fakeram7_256x32", "fakeram_256x64"],
+  "macros": [
+    "fakeram7_256x32",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/flow.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -67,8 +67,8 @@ Bits       Field        Description
 255:245    reserved     Ignored
 =========  ===========  ==============================================================
 
-An edge is E(x, y) = a x + b y + c, evaluated exactly (at least 35 bits are
-needed, so no sum wraps). A pixel (x, y) is inside the primitive when
+An edge is E(x, y) = a x + b y + c, evaluated exactly. Every value of E in the
+window fits in 33 bits, signed, so it never wraps. A pixel (x, y) is inside the primitive when
 E(x, y) >= 0 for all three edges.
 
 Binning rules
@@ -173,15 +173,23 @@ in every cycle. With 8 it takes one entry in every second cycle.
 Flush
 -----
 
-A write of 1 to CONTROL.FLUSH requests a flush. A flush covers every primitive
-accepted on gs before the write completed on AHB. The block stops accepting
-primitives (gs_ready falls), lets the primitives already accepted reach the
-append stage, and then closes the open buffer if it holds at least one
-primitive. If the open buffer is already closed and waits to swap, the flush
-waits for the swap and then applies to the new open buffer. A flush therefore
-never leaves an accepted primitive in an open buffer. gs_ready rises again
-after the flush has been applied. STATUS.FLUSH_PENDING is high from the write
-until then. A flush that meets an empty open buffer does nothing.
+A write of 1 to CONTROL.FLUSH requests a flush. When the request reaches the
+core, gs_ready falls at the next edge and stays low until the flush has been
+applied. The flush covers every primitive accepted before gs_ready fell for
+it. Those primitives reach the append stage, and the open buffer is then
+closed if it holds at least one primitive. If the open buffer is already
+closed and waits to swap, the flush waits for the swap and then applies to the
+new open buffer. A flush that meets an empty open buffer does nothing.
+STATUS.FLUSH_PENDING is high from the request's arrival until the flush has
+been applied. Requests that arrive while a flush is pending are merged into
+it.
+
+The request crosses from hclk to clk, so it reaches the core some cycles after
+the write's address phase, and the write can complete before or after the
+flush is applied. As seen from AHB, a flush therefore covers every primitive accepted
+before the write's address phase and none accepted after the write completed.
+A primitive accepted during the write's wait states may fall on either side,
+and the split lies at one point in the order of acceptance.
 
 Registers
 ---------
@@ -217,7 +225,7 @@ Bits    Field           Description
 ======  ==============  ===========================================================
 0       OPEN_BUFFER     Index of the open buffer
 1       CLOSE_PENDING   The open buffer is closed and waits to swap
-2       RESCAN_BUSY     A closed buffer is being sent
+2       RESCAN_BUSY     A closed buffer is being read by the rescan
 3       FLUSH_PENDING   A flush was requested and not yet applied
 16:8    SLOTS           Primitives in the open buffer, 0 to 256
 31:17   reserved        Zero
@@ -229,9 +237,11 @@ write, the written value is stored and that event is not counted.
 LATENCY_MAX takes the larger of its value and each new latency; a write stores
 the written value (bits 4:0).
 
-Register accesses cross from hclk to clk and back, so each one takes several
-hclk cycles of wait states (hreadyout low). A read of a counter returns its
-value at one core cycle between the address phase and the response.
+Register accesses cross from hclk to clk and back, so each one takes 9 to 10
+hclk cycles of wait states (hreadyout low) at the rated clocks. A read of a
+counter returns its value at one core cycle between the address phase and the
+response. The crossing is built for an hclk period of 0.8 to 3 times the clk
+period.
 
 AHB responses
 -------------
@@ -253,16 +263,23 @@ one cycle later. The port closes before, and opens after, the logic behind it.
 A core reset alone clears all core state: both buffers are emptied, the beats
 waiting on rs are dropped, primitives accepted but not yet appended are
 dropped, the configuration and the counters take their reset values, and
-buffer 0 is open again. An AHB access to any register during a core reset, or
-one that is in progress when it is asserted, completes with an ERROR response
-and has no effect. The AHB slave stays in operation.
+buffer 0 is open again. The AHB side learns of a core reset through a
+synchroniser, about 6 hclk cycles after rst_n falls. An access that completes
+before then completes as if the reset had come after it. From then on, an
+access to a register completes with an ERROR response and has no effect, and
+so does an access already waiting for the core. This lasts until about 20 hclk
+cycles after rst_n rises, when the first access completes with OKAY again. An
+address outside the registers is answered by the AHB slave itself and gets
+OKAY during a core reset too.
 
 The AHB reset hresetn is synchronous to hclk. An AHB reset alone resets the
 AHB slave and its half of the register crossing: an access in progress is
 abandoned, and the core finishes or drops it without side effects on later
 accesses. Binning goes on unchanged, and the configuration and counters keep
 their values. The AHB slave answers the first address phase after hresetn
-rises.
+rises. A register access taken in the first 7 hclk cycles after hresetn rises
+waits until the core side has cleared its half of the crossing, so it takes
+about 16 wait states.
 
 Where requests meet
 -------------------

@@ -1,6 +1,11 @@
 include = "signoff/binner.limits.toml"
 design = "design.json"
 
+[files]
+synth = "build/flow/results/asap7/binner/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/binner/base/6_final.odb"
+gds = "build/flow/results/asap7/binner/base/6_final.gds"
+
 [[macro]]
 name = "fakeram7_256x32"
 model = ["tb/macros/fakeram7_256x32.sv"]
@@ -8,3 +13,46 @@ model = ["tb/macros/fakeram7_256x32.sv"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# register crossing
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_bridge.request", "u_register_bridge.acknowledge"]
+reason = "request and acknowledge toggles of the register crossing"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_bridge.ahb_hold", "u_register_bridge.core_notice"]
+reason = "each domain's reset, stretched, into the other half of the register crossing"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_bridge.held_write", "u_register_bridge.held_word", "u_register_bridge.held_write_data", "u_register_bridge.read_hold"]
+reason = "held while the request or acknowledge toggle that qualifies them crosses"
+
+# core reset
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous core reset, assertion and release through u_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchroniser so the tester drives the reset directly"

@@ -1,0 +1,102 @@
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+NUM_CORES ?= 8
+FINE_TILES_PER_CYCLE ?= 16
+FLOW_VARIANT ?= $(if $(filter 16,$(FINE_TILES_PER_CYCLE)),base,tiles$(FINE_TILES_PER_CYCLE))
+VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+
+FLOW_WORK := $(PROJECT_DIR)/build/flow
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/binner/$(FLOW_VARIANT)
+FLOW_LOGS = $(FLOW_WORK)/logs/asap7/binner/$(FLOW_VARIANT)
+FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/binner/$(FLOW_VARIANT)
+FLOW_STAMPS = $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
+PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
+
+# The platform overwrites DONT_USE_CELLS unless it comes on the command line.
+# DFFHQx4 is barred so that flops map to DFFHQN, which have scan twins.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
+  WORK_HOME=$(FLOW_WORK) \
+  FLOW_VARIANT=$(FLOW_VARIANT) \
+  NUM_CORES=$(NUM_CORES) \
+  FINE_TILES_PER_CYCLE=$(FINE_TILES_PER_CYCLE) \
+  VERILOG_FILES="$(VERILOG_FILES)" \
+  DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+FLOW_SETTINGS = $(FLOW_VARIANT) $(NUM_CORES) $(FINE_TILES_PER_CYCLE) $(FLOW_DONT_USE) $(notdir $(VERILOG_FILES))
+CONSTRAINTS = $(sort $(wildcard $(PROJECT_DIR)/constraints/*.sdc))
+FLOW_CONFIG = $(FLOW_DIR)/config.mk $(CONSTRAINTS)
+
+# Yosys reads only these settings, so the rest of config.mk can change
+# without a new netlist.
+SYNTH_VARIABLES = VERILOG_FILES VERILOG_TOP_PARAMS SYNTH_HDL_FRONTEND SYNTH_ARGS ABC_AREA \
+  ABC_CLOCK_PERIOD_IN_PS ADDER_MAP_FILE CORNER LIB_FILES DONT_USE_CELLS
+
+# A stage runs again only when the hash of its inputs, the settings and the
+# previous stage's stamp differs from its own stamp, or its result is gone.
+# An input edited during the run leaves no stamp, so the stage runs again.
+# $(1) stage, $(2) previous stage, $(3) inputs, $(4) ORFS targets, $(5) result,
+# $(6) ORFS variables whose values count as inputs
+stage_hash = { cat $(3) $(if $(2),$(FLOW_STAMPS)/$(2)); echo "$(FLOW_SETTINGS)"; \
+  $(if $(6),$(ORFS) $(addprefix print-,$(6));) } | sha256sum | cut -d' ' -f1
+
+define flow_stage
+	@mkdir -p $(FLOW_STAMPS)
+	@hash=$$($(call stage_hash,$(1),$(2),$(3),$(4),$(5),$(6))); \
+	if [ -f $(FLOW_RESULTS)/$(5) ] && [ "$$(cat $(FLOW_STAMPS)/$(1) 2>/dev/null)" = "$$hash" ]; then \
+	  echo "$(1): inputs unchanged, $(5) kept"; \
+	else \
+	  rm -f $(FLOW_STAMPS)/$(1) && $(ORFS) $(4) && \
+	  if [ "$$($(call stage_hash,$(1),$(2),$(3),$(4),$(5),$(6)))" = "$$hash" ]; then echo $$hash > $(FLOW_STAMPS)/$(1); fi; \
+	fi
+endef
+
+# An SDC name that matches nothing is only a warning to the timer.
+define no_unmatched_names
+	@test -f $(1)
+	@if grep -E "\[WARNING STA-[0-9]+\] ((port|pin|instance|net|cell|clock|library)[^']*'[^']*'.*not found|no valid objects)" $(1); then \
+	  echo "error: the constraints name objects that do not exist, see $(1)"; exit 1; \
+	fi
+endef
+
+.PHONY: synth floorplan place cts route final check-floorplan check-floorplan-bad
+
+synth:
+	$(call flow_stage,synth,,$(VERILOG_FILES) $(PROJECT_DIR)/constraints/flow.sdc,do-yosys-canonicalize do-yosys,1_2_yosys.v,$(SYNTH_VARIABLES))
+
+# The constraints are first read, and written out whole, when the netlist
+# becomes a database.
+floorplan: synth
+	$(call flow_stage,floorplan,synth,$(FLOW_CONFIG) $(addprefix $(FLOW_DIR)/,outline.tcl scan_replace.tcl macros.tcl macro_check.tcl pins.tcl tapcell.tcl pdn.tcl pdn_check.tcl upper_layers_rc.tcl),do-1_synth do-floorplan,2_floorplan.odb)
+	$(call no_unmatched_names,$(FLOW_LOGS)/1_synth.log)
+
+place: floorplan
+	$(call flow_stage,place,floorplan,$(FLOW_CONFIG) $(addprefix $(FLOW_DIR)/,scan_stitch.tcl place_check.tcl),do-place,3_place.odb)
+
+cts: place
+	$(call flow_stage,cts,place,$(FLOW_CONFIG) $(FLOW_DIR)/post_cts.tcl,do-cts,4_cts.odb)
+	$(call no_unmatched_names,$(FLOW_LOGS)/4_1_cts.log)
+
+route: cts
+	$(call flow_stage,route,cts,$(FLOW_CONFIG),do-route,5_route.odb)
+
+final: route
+	$(call flow_stage,final,route,$(FLOW_CONFIG) $(FLOW_DIR)/upper_layers_rc.tcl,do-finish,6_final.gds)
+
+check-floorplan: place
+	openroad -python -exit $(PROJECT_DIR)/scripts/check_floorplan.py \
+	  --settings $(FLOW_DIR)/config.mk \
+	  --floorplan $(FLOW_RESULTS)/2_floorplan.odb \
+	  --placed $(PLACED_ODB)
+
+check-floorplan-bad:
+	@mkdir -p $(FLOW_WORK)
+	@! openroad -python -exit $(PROJECT_DIR)/scripts/check_floorplan.py \
+	  --settings $(PROJECT_DIR)/tests/cases/floorplan_bad_layers.mk \
+	  --floorplan $(FLOW_RESULTS)/2_floorplan.odb \
+	  --placed $(PLACED_ODB) > $(FLOW_WORK)/check_floorplan_bad.log 2>&1
+	@grep -q "FAIL routing layers: M2..M8" $(FLOW_WORK)/check_floorplan_bad.log
+	@echo "check-floorplan-bad: the bad settings were rejected"
