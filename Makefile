@@ -5,10 +5,11 @@ SIGNOFF_CONFIG := signoff/binner.toml
 SIGNOFF_OUT := build/signoff
 
 include flow/flow.mk
+include scripts/checks.mk
 
 .PHONY: ci bench mutants early check-floorplan check-floorplan-bad signoff
 
-ci: bench-ci place early check-floorplan check-floorplan-bad
+ci: bench-ci four-state four-state-bad place early check-floorplan check-floorplan-bad scan-shift scan-shift-bad
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
