@@ -43,8 +43,9 @@ module binner #(
   logic [15:0]  broadcast_box;
   logic [15:0]  broadcast_tag;
   logic         broadcast_end_of_pass;
-  logic [80:0]  offset_sum;
-  logic [80:0]  offset_carry;
+  logic [77:0]  offset;
+  logic [53:0]  triple_a;
+  logic [53:0]  triple_b;
   logic [95:0]  coefficients;
 
   logic [15:0]  touched;
@@ -152,8 +153,9 @@ module binner #(
     .broadcast_box         (broadcast_box),
     .broadcast_tag         (broadcast_tag),
     .broadcast_end_of_pass (broadcast_end_of_pass),
-    .offset_sum            (offset_sum),
-    .offset_carry          (offset_carry)
+    .offset                (offset),
+    .triple_a              (triple_a),
+    .triple_b              (triple_b)
   );
 
   // {b, a} of each edge
@@ -168,8 +170,9 @@ module binner #(
     .primitive_valid (broadcast_valid),
     .coefficients    (coefficients),
     .box_tiles       (broadcast_box),
-    .offset_sum      (offset_sum),
-    .offset_carry    (offset_carry),
+    .offset          (offset),
+    .triple_a        (triple_a),
+    .triple_b        (triple_b),
     .touched         (touched[0]),
     .tile_range      (tile_ranges[7:0])
   );
@@ -182,8 +185,9 @@ module binner #(
     .primitive_valid (broadcast_valid),
     .coefficients    (coefficients),
     .box_tiles       (broadcast_box),
-    .offset_sum      (offset_sum),
-    .offset_carry    (offset_carry),
+    .offset          (offset),
+    .triple_a        (triple_a),
+    .triple_b        (triple_b),
     .touched         (touched[1]),
     .tile_range      (tile_ranges[15:8])
   );
@@ -196,8 +200,9 @@ module binner #(
     .primitive_valid (broadcast_valid),
     .coefficients    (coefficients),
     .box_tiles       (broadcast_box),
-    .offset_sum      (offset_sum),
-    .offset_carry    (offset_carry),
+    .offset          (offset),
+    .triple_a        (triple_a),
+    .triple_b        (triple_b),
     .touched         (touched[2]),
     .tile_range      (tile_ranges[23:16])
   );
@@ -210,8 +215,9 @@ module binner #(
     .primitive_valid (broadcast_valid),
     .coefficients    (coefficients),
     .box_tiles       (broadcast_box),
-    .offset_sum      (offset_sum),
-    .offset_carry    (offset_carry),
+    .offset          (offset),
+    .triple_a        (triple_a),
+    .triple_b        (triple_b),
     .touched         (touched[3]),
     .tile_range      (tile_ranges[31:24])
   );
@@ -224,8 +230,9 @@ module binner #(
     .primitive_valid (broadcast_valid),
     .coefficients    (coefficients),
     .box_tiles       (broadcast_box),
-    .offset_sum      (offset_sum),
-    .offset_carry    (offset_carry),
+    .offset          (offset),
+    .triple_a        (triple_a),
+    .triple_b        (triple_b),
     .touched         (touched[4]),
     .tile_range      (tile_ranges[39:32])
   );
@@ -238,8 +245,9 @@ module binner #(
     .primitive_valid (broadcast_valid),
     .coefficients    (coefficients),
     .box_tiles       (broadcast_box),
-    .offset_sum      (offset_sum),
-    .offset_carry    (offset_carry),
+    .offset          (offset),
+    .triple_a        (triple_a),
+    .triple_b        (triple_b),
     .touched         (touched[5]),
     .tile_range      (tile_ranges[47:40])
   );
@@ -252,8 +260,9 @@ module binner #(
     .primitive_valid (broadcast_valid),
     .coefficients    (coefficients),
     .box_tiles       (broadcast_box),
-    .offset_sum      (offset_sum),
-    .offset_carry    (offset_carry),
+    .offset          (offset),
+    .triple_a        (triple_a),
+    .triple_b        (triple_b),
     .touched         (touched[6]),
     .tile_range      (tile_ranges[55:48])
   );
@@ -266,8 +275,9 @@ module binner #(
     .primitive_valid (broadcast_valid),
     .coefficients    (coefficients),
     .box_tiles       (broadcast_box),
-    .offset_sum      (offset_sum),
-    .offset_carry    (offset_carry),
+    .offset          (offset),
+    .triple_a        (triple_a),
+    .triple_b        (triple_b),
     .touched         (touched[7]),
     .tile_range      (tile_ranges[63:56])
   );
@@ -280,8 +290,9 @@ module binner #(
     .primitive_valid (broadcast_valid),
     .coefficients    (coefficients),
     .box_tiles       (broadcast_box),
-    .offset_sum      (offset_sum),
-    .offset_carry    (offset_carry),
+    .offset          (offset),
+    .triple_a        (triple_a),
+    .triple_b        (triple_b),
     .touched         (touched[8]),
     .tile_range      (tile_ranges[71:64])
   );
@@ -294,8 +305,9 @@ module binner #(
     .primitive_valid (broadcast_valid),
     .coefficients    (coefficients),
     .box_tiles       (broadcast_box),
-    .offset_sum      (offset_sum),
-    .offset_carry    (offset_carry),
+    .offset          (offset),
+    .triple_a        (triple_a),
+    .triple_b        (triple_b),
     .touched         (touched[9]),
     .tile_range      (tile_ranges[79:72])
   );
@@ -308,8 +320,9 @@ module binner #(
     .primitive_valid (broadcast_valid),
     .coefficients    (coefficients),
     .box_tiles       (broadcast_box),
-    .offset_sum      (offset_sum),
-    .offset_carry    (offset_carry),
+    .offset          (offset),
+    .triple_a        (triple_a),
+    .triple_b        (triple_b),
     .touched         (touched[10]),
     .tile_range      (tile_ranges[87:80])
   );
@@ -322,8 +335,9 @@ module binner #(
     .primitive_valid (broadcast_valid),
     .coefficients    (coefficients),
     .box_tiles       (broadcast_box),
-    .offset_sum      (offset_sum),
-    .offset_carry    (offset_carry),
+    .offset          (offset),
+    .triple_a        (triple_a),
+    .triple_b        (triple_b),
     .touched         (touched[11]),
     .tile_range      (tile_ranges[95:88])
   );
@@ -336,8 +350,9 @@ module binner #(
     .primitive_valid (broadcast_valid),
     .coefficients    (coefficients),
     .box_tiles       (broadcast_box),
-    .offset_sum      (offset_sum),
-    .offset_carry    (offset_carry),
+    .offset          (offset),
+    .triple_a        (triple_a),
+    .triple_b        (triple_b),
     .touched         (touched[12]),
     .tile_range      (tile_ranges[103:96])
   );
@@ -350,8 +365,9 @@ module binner #(
     .primitive_valid (broadcast_valid),
     .coefficients    (coefficients),
     .box_tiles       (broadcast_box),
-    .offset_sum      (offset_sum),
-    .offset_carry    (offset_carry),
+    .offset          (offset),
+    .triple_a        (triple_a),
+    .triple_b        (triple_b),
     .touched         (touched[13]),
     .tile_range      (tile_ranges[111:104])
   );
@@ -364,8 +380,9 @@ module binner #(
     .primitive_valid (broadcast_valid),
     .coefficients    (coefficients),
     .box_tiles       (broadcast_box),
-    .offset_sum      (offset_sum),
-    .offset_carry    (offset_carry),
+    .offset          (offset),
+    .triple_a        (triple_a),
+    .triple_b        (triple_b),
     .touched         (touched[14]),
     .tile_range      (tile_ranges[119:112])
   );
@@ -378,8 +395,9 @@ module binner #(
     .primitive_valid (broadcast_valid),
     .coefficients    (coefficients),
     .box_tiles       (broadcast_box),
-    .offset_sum      (offset_sum),
-    .offset_carry    (offset_carry),
+    .offset          (offset),
+    .triple_a        (triple_a),
+    .triple_b        (triple_b),
     .touched         (touched[15]),
     .tile_range      (tile_ranges[127:120])
   );

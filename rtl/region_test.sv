@@ -8,8 +8,9 @@ module region_test #(
   input  logic        primitive_valid,
   input  logic [95:0] coefficients,
   input  logic [15:0] box_tiles,
-  input  logic [80:0] offset_sum,
-  input  logic [80:0] offset_carry,
+  input  logic [77:0] offset,
+  input  logic [53:0] triple_a,
+  input  logic [53:0] triple_b,
   output logic        touched,
   output logic [7:0]  tile_range
 );
@@ -24,12 +25,17 @@ module region_test #(
   logic [3:0] columns;
   logic [3:0] rows;
   logic       overlap;
-  logic [2:0] reject;
+  logic [2:0] low_carry;
+  logic [2:0] sign_clear;
+  logic [2:0] sign_set;
   logic [7:0] range_next;
   logic       first_valid;
   logic       first_clock;
   logic       second_clock;
   logic       first_overlap;
+  logic [2:0] first_low_carry;
+  logic [2:0] first_sign_clear;
+  logic [2:0] first_sign_set;
   logic [2:0] first_reject;
   logic [7:0] first_range;
 
@@ -48,27 +54,50 @@ module region_test #(
   assign range_next[5:4] = (y_min_region == ROW) ? box_tiles[9:8] : 2'd0;
   assign range_next[7:6] = (y_max_region == ROW) ? box_tiles[13:12] : 2'd3;
 
-  function automatic logic negative(input logic [26:0] value);
+  function automatic logic negative(input logic [12:0] value);
     return $signed(value) < 0;
   endfunction
 
-  // edge rejects at the region corner
-  // floor(E / 128) = W + a COLUMN + b ROW has the sign of E and fits in 27 bits
-  for (genvar e = 0; e < 3; e++) begin : edge_test
-    logic [26:0] a;
-    logic [26:0] b;
-    logic [26:0] x_high;
-    logic [26:0] x_low;
-    logic [26:0] y_high;
-    logic [26:0] y_low;
+  // a m for m from 0 to 4, from wired shifts of a and 3a
+  function automatic logic [25:0] multiple(input logic [25:0] single, input logic [25:0] triple, input int factor);
+    case (factor)
+      0: return 26'd0;
+      1: return single;
+      2: return single << 1;
+      3: return triple;
+      default: return single << 2;
+    endcase
+  endfunction
 
-    assign a = {{11{coefficients[32*e+15]}}, coefficients[32*e +: 16]};
-    assign b = {{11{coefficients[32*e+31]}}, coefficients[32*e+16 +: 16]};
-    assign x_high = COLUMN[1] ? a << 1 : 27'd0;
-    assign x_low = COLUMN[0] ? a : 27'd0;
-    assign y_high = ROW[1] ? b << 1 : 27'd0;
-    assign y_low = ROW[0] ? b : 27'd0;
-    assign reject[e] = negative(offset_sum[27*e +: 27] + offset_carry[27*e +: 27] + x_high + x_low + y_high + y_low);
+  // edge rejects at the region corner
+  // floor(E / 128) = floor(V / 128) + a (COLUMN + [a >= 0]) + b (ROW + [b >= 0])
+  // has the sign of E and fits in 26 bits. the sign chain is split at bit 13,
+  // so this stage keeps the low carry and the high sign for either carry and
+  // the second stage selects
+  for (genvar e = 0; e < 3; e++) begin : edge_test
+    logic [25:0] a;
+    logic [25:0] b;
+    logic [25:0] a_triple;
+    logic [25:0] b_triple;
+    logic [25:0] x_term;
+    logic [25:0] y_term;
+    logic [25:0] offset_term;
+    logic [25:0] sum;
+    logic [25:0] carry;
+
+    assign a = {{10{coefficients[32*e+15]}}, coefficients[32*e +: 16]};
+    assign b = {{10{coefficients[32*e+31]}}, coefficients[32*e+16 +: 16]};
+    assign a_triple = {{8{triple_a[18*e+17]}}, triple_a[18*e +: 18]};
+    assign b_triple = {{8{triple_b[18*e+17]}}, triple_b[18*e +: 18]};
+    assign x_term = a[25] ? multiple(a, a_triple, int'(COLUMN)) : multiple(a, a_triple, int'(COLUMN) + 1);
+    assign y_term = b[25] ? multiple(b, b_triple, int'(ROW)) : multiple(b, b_triple, int'(ROW) + 1);
+    assign offset_term = offset[26*e +: 26];
+
+    assign sum = offset_term ^ x_term ^ y_term;
+    assign carry = {(offset_term[24:0] & x_term[24:0]) | (offset_term[24:0] & y_term[24:0]) | (x_term[24:0] & y_term[24:0]), 1'b0};
+    assign low_carry[e] = sum[12:0] > ~carry[12:0];
+    assign sign_clear[e] = negative(sum[25:13] + carry[25:13]);
+    assign sign_set[e] = negative(sum[25:13] + carry[25:13] + 13'd1);
   end
 
   // first stage, beside the region
@@ -89,8 +118,14 @@ module region_test #(
 
   always_ff @(posedge first_clock) begin
     first_overlap <= overlap;
-    first_reject <= reject;
+    first_low_carry <= low_carry;
+    first_sign_clear <= sign_clear;
+    first_sign_set <= sign_set;
     first_range <= range_next;
+  end
+
+  for (genvar e = 0; e < 3; e++) begin : edge_select
+    assign first_reject[e] = first_low_carry[e] ? first_sign_set[e] : first_sign_clear[e];
   end
 
   // second stage, at the centre

@@ -18,18 +18,20 @@ module setup_input (
   output logic [15:0]  broadcast_box,
   output logic [15:0]  broadcast_tag,
   output logic         broadcast_end_of_pass,
-  output logic [80:0]  offset_sum,
-  output logic [80:0]  offset_carry
+  output logic [77:0]  offset,
+  output logic [53:0]  triple_a,
+  output logic [53:0]  triple_b
 );
 
   localparam int PRIMITIVE_BITS = 225;
 
   logic [PRIMITIVE_BITS-1:0] incoming;
-  logic [PRIMITIVE_BITS-1:0] entry [2];
   logic [PRIMITIVE_BITS-1:0] head;
-  logic [1:0]                entry_clock;
-  logic                      write_pointer;
-  logic                      read_pointer;
+  logic [PRIMITIVE_BITS-1:0] spare;
+  logic                      head_clock;
+  logic                      spare_clock;
+  logic                      head_load;
+  logic                      spare_load;
   logic [1:0]                count;
   logic [1:0]                count_next;
   logic                      ready;
@@ -39,8 +41,9 @@ module setup_input (
   logic                      flush_pending_next;
   logic                      marker_sent;
   logic                      broadcast_clock;
-  logic [80:0]               offset_sum_next;
-  logic [80:0]               offset_carry_next;
+  logic [77:0]               offset_next;
+  logic [53:0]               triple_a_next;
+  logic [53:0]               triple_b_next;
 
   // gs handshake
   assign gs_ready = ready & ports_open;
@@ -56,14 +59,10 @@ module setup_input (
     if (reset) begin
       ready <= 1'b0;
       count <= 2'd0;
-      write_pointer <= 1'b0;
-      read_pointer <= 1'b0;
       event_primitive <= 1'b0;
     end else begin
       ready <= gs_enable & !flush_pending_next & (count_next != 2'd2);
       count <= count_next;
-      write_pointer <= write_pointer ^ accept;
-      read_pointer <= read_pointer ^ pop;
       event_primitive <= accept;
     end
   end
@@ -83,63 +82,66 @@ module setup_input (
   // the box keeps bits 8:5 of each coordinate, {y_max, y_min, x_max, x_min}
   assign incoming = {gs_data[244:228], gs_data[227:224], gs_data[218:215], gs_data[209:206], gs_data[200:197], gs_data[191:0]};
 
-  for (genvar index = 0; index < 2; index++) begin : skid
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      (reset | (accept & (write_pointer == 1'(index)))),
-      .test_enable (test_enable),
-      .gated_clk   (entry_clock[index])
-    );
+  // the oldest primitive is always in head, so the edge terms start from a
+  // register and not from a read-pointer select. an accept never meets two
+  // held entries, because ready is low then
+  assign head_load = (accept & ((count == 2'd0) | pop)) | (pop & (count == 2'd2));
+  assign spare_load = accept & (count == 2'd1) & !pop;
 
-    logic [PRIMITIVE_BITS-1:0] data;
+  clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (reset | head_load),
+    .test_enable (test_enable),
+    .gated_clk   (head_clock)
+  );
 
-    always_ff @(posedge entry_clock[index]) begin
-      data <= incoming;
-    end
+  clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (reset | spare_load),
+    .test_enable (test_enable),
+    .gated_clk   (spare_clock)
+  );
 
-    assign entry[index] = data;
+  always_ff @(posedge head_clock) begin
+    head <= (count == 2'd2) ? spare : incoming;
   end
 
-  assign head = entry[read_pointer];
+  always_ff @(posedge spare_clock) begin
+    spare <= incoming;
+  end
 
   // shared edge terms
-  // W = floor(V / 128) + a+ + b+ with V = c - a+ - b+, in carry-save form.
-  // the +1 of one negation goes into the free carry bit 0, the other into
-  // the carry out of the low 7 bits (sum + carry + 1 >= 128, that is
-  // sum >= ~carry), which then fills the free bit 0 of the second level
+  // floor(V / 128) with V = c - a+ - b+, completed here so that each region
+  // only adds its own multiples of a and b. the +1 of one negation fills the
+  // free carry bit 0 and the other enters as the carry of a padding bit
   for (genvar e = 0; e < 3; e++) begin : edge_term
     logic [15:0] a;
     logic [15:0] b;
     logic [31:0] c;
     logic [15:0] a_positive;
     logic [15:0] b_positive;
-    logic [33:0] c_term;
-    logic [33:0] a_term;
-    logic [33:0] b_term;
-    logic [33:0] sum;
-    logic [33:0] carry;
-    logic [26:0] positive;
-    logic [26:0] high_sum;
-    logic [26:0] high_carry;
-    logic        low_carry;
+    logic [32:0] c_term;
+    logic [32:0] a_term;
+    logic [32:0] b_term;
+    logic [32:0] sum;
+    logic [32:0] carry;
+    logic [33:0] value;
 
     assign a = head[64*e +: 16];
     assign b = head[64*e+16 +: 16];
     assign c = head[64*e+32 +: 32];
     assign a_positive = a[15] ? 16'd0 : a;
     assign b_positive = b[15] ? 16'd0 : b;
-    assign c_term = {{2{c[31]}}, c};
-    assign a_term = ~{18'd0, a_positive};
-    assign b_term = ~{18'd0, b_positive};
+    assign c_term = {c[31], c};
+    assign a_term = ~{17'd0, a_positive};
+    assign b_term = ~{17'd0, b_positive};
     assign sum = c_term ^ a_term ^ b_term;
-    assign carry = {(c_term[32:0] & a_term[32:0]) | (c_term[32:0] & b_term[32:0]) | (a_term[32:0] & b_term[32:0]), 1'b1};
-    assign low_carry = sum[6:0] >= ~carry[6:0];
+    assign carry = {(c_term[31:0] & a_term[31:0]) | (c_term[31:0] & b_term[31:0]) | (a_term[31:0] & b_term[31:0]), 1'b1};
+    assign value = {sum, 1'b1} + {carry, 1'b1};
 
-    assign positive = {11'd0, a_positive} + {11'd0, b_positive};
-    assign high_sum = sum[33:7];
-    assign high_carry = carry[33:7];
-    assign offset_sum_next[27*e +: 27] = high_sum ^ high_carry ^ positive;
-    assign offset_carry_next[27*e +: 27] = {(high_sum[25:0] & high_carry[25:0]) | (high_sum[25:0] & positive[25:0]) | (high_carry[25:0] & positive[25:0]), low_carry};
+    assign offset_next[26*e +: 26] = 26'(value >> 8);
+    assign triple_a_next[18*e +: 18] = {{2{a[15]}}, a} + {a[15], a, 1'b0};
+    assign triple_b_next[18*e +: 18] = {{2{b[15]}}, b} + {b[15], b, 1'b0};
   end
 
   // broadcast register
@@ -165,8 +167,9 @@ module setup_input (
     broadcast_box <= head[207:192];
     broadcast_tag <= head[223:208];
     broadcast_end_of_pass <= head[224];
-    offset_sum <= offset_sum_next;
-    offset_carry <= offset_carry_next;
+    offset <= offset_next;
+    triple_a <= triple_a_next;
+    triple_b <= triple_b_next;
   end
 
 endmodule
