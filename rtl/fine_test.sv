@@ -28,14 +28,16 @@ module fine_test #(
   logic [4:0]   captured_stamp;
   logic [47:0]  captured_a;
   logic [47:0]  captured_b;
-  logic [89:0]  captured_sum;
-  logic [89:0]  captured_carry;
-  logic [2:0]   captured_carry_in;
+  logic [53:0]  captured_b3;
+  logic [83:0]  captured_offset;
   logic [47:0]  coefficient_a;
   logic [47:0]  coefficient_b;
-  logic [89:0]  quotient_sum;
-  logic [89:0]  quotient_carry;
-  logic [2:0]   quotient_carry_in;
+  logic [59:0]  captured_x;
+  logic [59:0]  captured_y;
+  logic [53:0]  b3_next;
+  logic [83:0]  offset_next;
+  logic [59:0]  x_next;
+  logic [59:0]  y_next;
 
   logic         tested_valid;
   logic         tested_clock;
@@ -44,14 +46,11 @@ module fine_test #(
   logic [31:0]  tested_entry;
   logic [3:0]   tested_flags;
   logic [4:0]   tested_stamp;
-  logic [89:0]  tested_base;
+  logic [335:0] tested_rows;
   logic [47:0]  tested_a;
-  logic [47:0]  tested_b;
   logic [53:0]  tested_a3;
-  logic [53:0]  tested_b3;
-  logic [89:0]  base_next;
+  logic [335:0] rows_next;
   logic [53:0]  a3_next;
-  logic [53:0]  b3_next;
 
   logic         upper_rows;
   logic [3:0]   columns;
@@ -60,47 +59,65 @@ module fine_test #(
   logic [15:0]  mask;
 
   // edge capture
-  // Q = c - a+ - b+ + 32 (a+ + b+) in three carry-save levels, with the +1
-  // of each negation in the free carry bit 0 of the first two levels
+  // floor(V / 32) with V = c - a+ - b+, the +2 of the negations in the free
+  // carry bit 0 and a padding bit. the region's shares a (4 col + [a >= 0])
+  // and b (4 row + [b >= 0]) are completed beside it, so the row stage adds
+  // only three terms and ty b
   for (genvar e = 0; e < 3; e++) begin : capture
     logic [15:0] a;
     logic [15:0] b;
     logic [15:0] a_positive;
     logic [15:0] b_positive;
-    logic [34:0] c_term;
-    logic [34:0] a_term;
-    logic [34:0] b_term;
-    logic [34:0] a_shifted;
-    logic [34:0] b_shifted;
-    logic [34:0] sum_1;
-    logic [34:0] carry_1;
-    logic [34:0] sum_2;
-    logic [34:0] carry_2;
-    logic [34:0] sum_3;
-    logic [34:0] carry_3;
+    logic [32:0] c_term;
+    logic [32:0] a_term;
+    logic [32:0] b_term;
+    logic [32:0] sum;
+    logic [32:0] carry;
+    logic [33:0] value;
+    logic [19:0] a_wide;
+    logic [19:0] b_wide;
+    logic [19:0] x_high;
+    logic [19:0] x_low;
+    logic [19:0] x_corner;
+    logic [19:0] x_sum;
+    logic [19:0] x_carry;
+    logic [19:0] y_high;
+    logic [19:0] y_low;
+    logic [19:0] y_corner;
+    logic [19:0] y_sum;
+    logic [19:0] y_carry;
 
     assign a = edge_words[64*e +: 16];
     assign b = edge_words[64*e+16 +: 16];
     assign a_positive = a[15] ? 16'd0 : a;
     assign b_positive = b[15] ? 16'd0 : b;
-    assign c_term = {{3{edge_words[64*e+63]}}, edge_words[64*e+32 +: 32]};
-    assign a_term = ~{19'd0, a_positive};
-    assign b_term = ~{19'd0, b_positive};
-    assign a_shifted = {14'd0, a_positive, 5'd0};
-    assign b_shifted = {14'd0, b_positive, 5'd0};
+    assign c_term = {edge_words[64*e+63], edge_words[64*e+32 +: 32]};
+    assign a_term = ~{17'd0, a_positive};
+    assign b_term = ~{17'd0, b_positive};
+    assign sum = c_term ^ a_term ^ b_term;
+    assign carry = {(c_term[31:0] & a_term[31:0]) | (c_term[31:0] & b_term[31:0]) | (a_term[31:0] & b_term[31:0]), 1'b1};
+    assign value = {sum, 1'b1} + {carry, 1'b1};
+    assign offset_next[28*e +: 28] = 28'(value >> 6);
 
-    assign sum_1 = c_term ^ a_term ^ b_term;
-    assign carry_1 = {(c_term[33:0] & a_term[33:0]) | (c_term[33:0] & b_term[33:0]) | (a_term[33:0] & b_term[33:0]), 1'b1};
-    assign sum_2 = sum_1 ^ carry_1 ^ a_shifted;
-    assign carry_2 = {(sum_1[33:0] & carry_1[33:0]) | (sum_1[33:0] & a_shifted[33:0]) | (carry_1[33:0] & a_shifted[33:0]), 1'b1};
-    assign sum_3 = sum_2 ^ carry_2 ^ b_shifted;
-    assign carry_3 = {(sum_2[33:0] & carry_2[33:0]) | (sum_2[33:0] & b_shifted[33:0]) | (carry_2[33:0] & b_shifted[33:0]), 1'b0};
+    assign a_wide = {{4{a[15]}}, a};
+    assign b_wide = {{4{b[15]}}, b};
+    assign x_high = entry_region[1] ? a_wide << 3 : 20'd0;
+    assign x_low = entry_region[0] ? a_wide << 2 : 20'd0;
+    assign x_corner = {4'd0, a_positive};
+    assign x_sum = x_high ^ x_low ^ x_corner;
+    assign x_carry = {(x_high[18:0] & x_low[18:0]) | (x_high[18:0] & x_corner[18:0]) | (x_low[18:0] & x_corner[18:0]), 1'b0};
+    assign x_next[20*e +: 20] = x_sum + x_carry;
 
+    assign y_high = entry_region[3] ? b_wide << 3 : 20'd0;
+    assign y_low = entry_region[2] ? b_wide << 2 : 20'd0;
+    assign y_corner = {4'd0, b_positive};
+    assign y_sum = y_high ^ y_low ^ y_corner;
+    assign y_carry = {(y_high[18:0] & y_low[18:0]) | (y_high[18:0] & y_corner[18:0]) | (y_low[18:0] & y_corner[18:0]), 1'b0};
+    assign y_next[20*e +: 20] = y_sum + y_carry;
+
+    assign b3_next[18*e +: 18] = {{2{b[15]}}, b} + {b[15], b, 1'b0};
     assign coefficient_a[16*e +: 16] = a;
     assign coefficient_b[16*e +: 16] = b;
-    assign quotient_sum[30*e +: 30] = sum_3[34:5];
-    assign quotient_carry[30*e +: 30] = carry_3[34:5];
-    assign quotient_carry_in[e] = sum_3[4:0] > ~carry_3[4:0];
   end
 
   always_ff @(posedge clk) begin
@@ -126,30 +143,48 @@ module fine_test #(
     captured_stamp <= entry_stamp;
     captured_a <= coefficient_a;
     captured_b <= coefficient_b;
-    captured_sum <= quotient_sum;
-    captured_carry <= quotient_carry;
-    captured_carry_in <= quotient_carry_in;
+    captured_b3 <= b3_next;
+    captured_offset <= offset_next;
+    captured_x <= x_next;
+    captured_y <= y_next;
   end
 
-  // first fine stage: floor(E / 32) at the region's tile 0, and 3a, 3b
-  for (genvar e = 0; e < 3; e++) begin : base
-    logic [29:0] a_wide;
-    logic [29:0] b_wide;
-    logic [29:0] x_high;
-    logic [29:0] x_low;
-    logic [29:0] y_high;
-    logic [29:0] y_low;
+  // row stage, floor(E / 32) at tile column 0
+  for (genvar e = 0; e < 3; e++) begin : row_stage
+    logic [27:0] offset_term;
+    logic [27:0] x_term;
+    logic [27:0] y_term;
+    logic [27:0] sum;
+    logic [27:0] carry;
+    logic [27:0] b_wide;
+    logic [27:0] b_triple;
+    logic [15:0] a;
 
-    assign a_wide = {{14{captured_a[16*e+15]}}, captured_a[16*e +: 16]};
-    assign b_wide = {{14{captured_b[16*e+15]}}, captured_b[16*e +: 16]};
-    assign x_high = captured_region[1] ? a_wide << 3 : 30'd0;
-    assign x_low = captured_region[0] ? a_wide << 2 : 30'd0;
-    assign y_high = captured_region[3] ? b_wide << 3 : 30'd0;
-    assign y_low = captured_region[2] ? b_wide << 2 : 30'd0;
+    assign offset_term = captured_offset[28*e +: 28];
+    assign x_term = {{8{captured_x[20*e+19]}}, captured_x[20*e +: 20]};
+    assign y_term = {{8{captured_y[20*e+19]}}, captured_y[20*e +: 20]};
+    assign sum = offset_term ^ x_term ^ y_term;
+    assign carry = {(offset_term[26:0] & x_term[26:0]) | (offset_term[26:0] & y_term[26:0]) | (x_term[26:0] & y_term[26:0]), 1'b0};
+    assign b_wide = {{12{captured_b[16*e+15]}}, captured_b[16*e +: 16]};
+    assign b_triple = {{10{captured_b3[18*e+17]}}, captured_b3[18*e +: 18]};
 
-    assign base_next[30*e +: 30] = captured_sum[30*e +: 30] + captured_carry[30*e +: 30] + x_high + x_low + y_high + y_low + {29'd0, captured_carry_in[e]};
-    assign a3_next[18*e +: 18] = a_wide[17:0] + {a_wide[16:0], 1'b0};
-    assign b3_next[18*e +: 18] = b_wide[17:0] + {b_wide[16:0], 1'b0};
+    for (genvar tr = 0; tr < 4; tr++) begin : tile_row
+      if (tr == 0) begin : first
+        assign rows_next[112*e +: 28] = sum + carry;
+      end else begin : other
+        logic [27:0] row_term;
+        logic [27:0] row_sum;
+        logic [27:0] row_carry;
+
+        assign row_term = (tr == 1) ? b_wide : ((tr == 2) ? b_wide << 1 : b_triple);
+        assign row_sum = sum ^ carry ^ row_term;
+        assign row_carry = {(sum[26:0] & carry[26:0]) | (sum[26:0] & row_term[26:0]) | (carry[26:0] & row_term[26:0]), 1'b0};
+        assign rows_next[112*e + 28*tr +: 28] = row_sum + row_carry;
+      end
+    end
+
+    assign a = captured_a[16*e +: 16];
+    assign a3_next[18*e +: 18] = {{2{a[15]}}, a} + {a[15], a, 1'b0};
   end
 
   always_ff @(posedge clk) begin
@@ -173,14 +208,12 @@ module fine_test #(
     tested_entry <= captured_entry;
     tested_flags <= captured_flags;
     tested_stamp <= captured_stamp;
-    tested_base <= base_next;
+    tested_rows <= rows_next;
     tested_a <= captured_a;
-    tested_b <= captured_b;
     tested_a3 <= a3_next;
-    tested_b3 <= b3_next;
   end
 
-  function automatic logic negative(input logic [29:0] value);
+  function automatic logic negative(input logic [27:0] value);
     return $signed(value) < 0;
   endfunction
 
@@ -200,30 +233,23 @@ module fine_test #(
     assign row = 2'(t / 4) + (upper_rows ? 2'd2 : 2'd0);
 
     for (genvar e = 0; e < 3; e++) begin : edge_test
-      logic [29:0] a_wide;
-      logic [29:0] b_wide;
-      logic [29:0] x_term;
-      logic [29:0] y_term;
+      logic [27:0] a_wide;
+      logic [27:0] x_term;
+      logic [27:0] row_value;
 
-      assign a_wide = {{14{tested_a[16*e+15]}}, tested_a[16*e +: 16]};
-      assign b_wide = {{14{tested_b[16*e+15]}}, tested_b[16*e +: 16]};
+      assign a_wide = {{12{tested_a[16*e+15]}}, tested_a[16*e +: 16]};
+      assign row_value = tested_rows[112*e + 28*row +: 28];
 
       always_comb begin
         case (COLUMN)
-          2'd0: x_term = 30'd0;
+          2'd0: x_term = 28'd0;
           2'd1: x_term = a_wide;
           2'd2: x_term = a_wide << 1;
-          default: x_term = {{12{tested_a3[18*e+17]}}, tested_a3[18*e +: 18]};
-        endcase
-        case (row)
-          2'd0: y_term = 30'd0;
-          2'd1: y_term = b_wide;
-          2'd2: y_term = b_wide << 1;
-          default: y_term = {{12{tested_b3[18*e+17]}}, tested_b3[18*e +: 18]};
+          default: x_term = {{10{tested_a3[18*e+17]}}, tested_a3[18*e +: 18]};
         endcase
       end
 
-      assign reject[e] = negative(tested_base[30*e +: 30] + x_term + y_term);
+      assign reject[e] = negative(row_value + x_term);
     end
 
     assign tile_bits[t] = columns[COLUMN] & rows[row] & (reject == 3'd0) & !tested_marker;
