@@ -42,13 +42,10 @@ module rescan_engine #(
   logic        next_valid;
   logic [7:0]  next_count;
   logic [15:0] nonempty;
-  logic [15:0] candidates;
   logic [15:0] nearby;
-  logic [15:0] far;
-  logic [15:0] free;
-  logic [15:0] choice;
-  logic [15:0] pick;
-  logic [3:0]  pick_region;
+  logic [15:0] candidates [2];
+  logic [15:0] pick [2];
+  logic [3:0]  pick_region [2];
 
   logic        request_valid;
   logic        request_marker;
@@ -109,24 +106,40 @@ module rescan_engine #(
 
   // region pick
   // prefer a region with no append within three banks, then one that the
-  // append is not writing, then any, and take the lowest index among them
+  // append is not writing, then any, and take the lowest index among them.
+  // the pick is formed both with and without this cycle's switch, which only
+  // selects at the end, so the grant stays off the pick path
   for (genvar r = 0; r < 16; r++) begin : region
     assign nonempty[r] = counts[8*r +: 8] != 8'd0;
   end
 
-  assign sent_next = rescan_start ? 16'd0 : (switch_region ? sent | next_onehot : sent);
-  assign candidates = nonempty & ~sent_next;
   assign nearby = append_regions | (append_regions << 1) | (append_regions << 2) | (append_regions << 3) | (append_regions >> 1) | (append_regions >> 2) | (append_regions >> 3);
-  assign far = candidates & ~nearby;
-  assign free = candidates & ~append_regions;
-  assign choice = (far != 16'd0) ? far : ((free != 16'd0) ? free : candidates);
-  assign pick = choice & (~choice + 16'd1);
+  assign candidates[0] = nonempty & ~sent;
+  assign candidates[1] = nonempty & ~(sent | next_onehot);
+
+  for (genvar way = 0; way < 2; way++) begin : pick_way
+    logic [15:0] far;
+    logic [15:0] free;
+    logic [15:0] choice;
+
+    assign far = candidates[way] & ~nearby;
+    assign free = candidates[way] & ~append_regions;
+    assign choice = (far != 16'd0) ? far : ((free != 16'd0) ? free : candidates[way]);
+    assign pick[way] = choice & (~choice + 16'd1);
+
+    always_comb begin
+      pick_region[way] = 4'd0;
+      for (int r = 0; r < 16; r++) begin
+        pick_region[way] = pick_region[way] | (pick[way][r] ? 4'(r) : 4'd0);
+      end
+    end
+  end
+
+  assign sent_next = rescan_start ? 16'd0 : (switch_region ? sent | next_onehot : sent);
 
   always_comb begin
-    pick_region = 4'd0;
     next_count = 8'd0;
     for (int r = 0; r < 16; r++) begin
-      pick_region = pick_region | (pick[r] ? 4'(r) : 4'd0);
       next_count = next_count | (next_onehot[r] ? counts[8*r +: 8] : 8'd0);
     end
   end
@@ -153,13 +166,13 @@ module rescan_engine #(
         end
       end
       sent <= sent_next;
-      next_valid <= candidates != 16'd0;
+      next_valid <= switch_region ? (candidates[1] != 16'd0) : (candidates[0] != 16'd0);
     end
   end
 
   always_ff @(posedge clk) begin
-    next_onehot <= pick;
-    next_region <= pick_region;
+    next_onehot <= switch_region ? pick[1] : pick[0];
+    next_region <= switch_region ? pick_region[1] : pick_region[0];
     if (switch_region) begin
       current_onehot <= next_onehot;
       current_region <= next_region;
