@@ -58,18 +58,25 @@ negative. mx and my are small constants of each region and tile, so the
 products are sums of shifted copies of a and b and no multiplier is needed.
 
 In the coarse test s is 128, and a region starts at x0 = 128 col for region
-column col, so a mx = a col + a+. As the primitive enters the broadcast
-register, setup_input forms W = floor(V / 128) + a+ + b+ for each edge in two
-carry-save levels and broadcasts it as a sum and a carry. Each region_test
-adds a col + b row, with col and row constants from 0 to 3, and takes the
-sign.
+column col, so mx is col or col + 1. As the primitive enters the broadcast
+register, setup_input completes floor(V / 128) for each edge with one
+carry-save level and a carry-propagate add, and also forms 3a and 3b. All
+three are broadcast. Each region_test selects a mx from 0, a, 2a, 3a and 4a
+by the sign of a (and b my likewise), which takes only wiring, and adds the
+three terms in one carry-save level. The sign chain is split at bit 13. The
+first stage registers the carry out of the low bits and the sign of the high
+bits for either carry, and the second stage selects between them.
 
 In the fine test s is 32, and a tile starts at x0 = 32 (4 col + tx) for region
-column col and tile column tx, so a mx = a (4 col + tx) + a+. fine_test forms
-Q = V + 32 (a+ + b+) in three carry-save levels as the edges are captured.
-Its first stage adds 4 col a + 4 row b to floor(Q / 32), which gives the value
-at tile 0 of the region, and also forms 3a and 3b. Each tile then adds tx a +
-ty b, with tx and ty from 0 to 3, and takes the sign.
+column col and tile column tx, so mx = 4 col + tx + (1 when a >= 0). The
+work is spread over three stages.
+
+1. As the edges are captured, fine_test completes floor(V / 32), the
+   region's shares a (4 col + [a >= 0]) and b (4 row + [b >= 0]), and 3b.
+2. The first fine-test stage adds floor(V / 32), the two shares and ty b,
+   for ty from 0 to 3, which gives the value at tile column 0 of each tile
+   row. It also forms 3a.
+3. Each tile adds tx a, with tx from 0 to 3, and takes the sign.
 
 .. list-table::
    :header-rows: 1
@@ -78,18 +85,21 @@ ty b, with tx and ty from 0 to 3, and takes the sign.
    * - Quantity
      - Bits needed
      - Bits carried
-   * - V, carry-save
+   * - V
      - 33
-     - 34
-   * - W + a col + b row
+     - 33
+   * - floor(V / 128) + a mx + b my
      - 26
-     - 27
-   * - Q, carry-save
-     - 33
-     - 35
-   * - floor(Q / 32) + a (4 col + tx) + b (4 row + ty)
+     - 26
+   * - floor(V / 32)
      - 28
-     - 30
+     - 28
+   * - a (4 col + [a >= 0]), b (4 row + [b >= 0])
+     - 20
+     - 20
+   * - floor(V / 32) + a mx + b my
+     - 28
+     - 28
 
 Units
 -----
@@ -104,7 +114,7 @@ Units
    * - setup_input
      - clk
      - gs link with a two-entry skid buffer, the flush marker, and the
-       broadcast register with W of each edge
+       broadcast register with floor(V / 128), 3a and 3b of each edge
    * - region_test (16)
      - clk
      - Coarse test of one region: bounding-box overlap, three edge rejects
@@ -236,10 +246,11 @@ nothing stalls it.
      - Skid buffer entry
      - setup_input, north
    * - 2
-     - Broadcast register, with W in carry-save form
+     - Broadcast register, with floor(V / 128), 3a and 3b
      - setup_input, north
    * - 3
-     - First region-test stage: overlap, rejects, tile range
+     - First region-test stage: overlap, split sign sums of the rejects,
+       tile range
      - Beside each region
    * - 4
      - Second region-test stage: touched bit and tile range
@@ -276,7 +287,8 @@ be granted.
    * - 4
      - The setup store is read.
    * - 5
-     - The edges are captured, with Q formed on the way in.
+     - The edges are captured, with floor(V / 32) and the region's shares
+       formed on the way in.
    * - 6
      - The first fine-test stage is registered.
    * - 7
@@ -628,8 +640,11 @@ as follows.
    * - Logic and wire per stage (800 / 1.05)
      - about 760
 
-The broadcast stage is limited to two carry-save levels to stay inside this
-budget. It uses both, beside a 7-bit compare and the 17-bit sum a+ + b+.
+The stage after the broadcast register, which also carries the broadcast
+wire along the strip, is limited to two carry-save levels to stay inside this
+budget. It uses one, and half of each sign chain. The full adds of the edge
+terms are made in the stage before it, from the skid buffer's head entry, and
+in the edge capture after the setup-store read.
 
 .. list-table::
    :header-rows: 1
