@@ -10,6 +10,7 @@ Run                Stage       WNS (ps)    TNS (ps)   Hold (ps)    Overflow    D
 =================  ==========  ==========  =========  ===========  ==========  =========  =================
 trial_synthesis    synthesis   --          --         --           --          --         3,502
 trial_place        placement   -112.9      -9,621.6   -13.1 (1)    0.44% (2)   --         4,301
+place_timing_fix   placement   +36.6       0.0        -13.0 (1)    --          --         --
 =================  ==========  ==========  =========  ===========  ==========  =========  =================
 
 (1) ideal clocks, before the clock tree and hold repair.
