@@ -259,6 +259,8 @@ is asserted and when it is released. One cycle after the synchronised reset is
 asserted gs_ready and rs_valid are low, and one cycle later the logic behind
 them is reset. On release the logic leaves reset first and gs_ready may rise
 one cycle later. The port closes before, and opens after, the logic behind it.
+With scan_mode high the synchroniser is bypassed, so gs_ready and rs_valid
+are low from the first clk edge after rst_n falls.
 
 A core reset alone clears all core state: both buffers are emptied, the beats
 waiting on rs are dropped, primitives accepted but not yet appended are

@@ -1173,6 +1173,21 @@ module binner_tb;
     ahb_write(LATENCY_MAX_ADDRESS, 32'h1F);
     core_reset_quiet(3);
     check_reset_values();
+
+    // in test mode the reset bypasses its synchroniser, so the ports close at the first edge
+    clk_step(5);
+    if (!gs_ready) fail("gs_ready low before the test-mode reset");
+    scan_mode = 1;
+    core_reset_assert();
+    @(posedge clk);
+    #(clk_period * 0.1);
+    if (gs_ready) fail("gs_ready still high one edge into a core reset with scan_mode high");
+    clk_step(3);
+    scan_mode = 0;
+    clk_step(4);
+    core_reset_release();
+    clk_step(30);
+    check_reset_values();
   endtask
 
   task automatic check_reset_values();
