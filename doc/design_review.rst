@@ -55,7 +55,7 @@ covers.
      - 16 is built. Both values are synthesised and their cell counts
        recorded. If 16 is far from the size estimate, the estimate is
        corrected and the parameter is kept.
-     - not yet run (trial synthesis at both values)
+     - run record trial_synthesis (26,829 and 27,346 cells)
    * - R4
      - The last primitive of a pass carries end_of_pass and is culled. It
        writes nothing, so its buffer either closes empty with no beat or does
@@ -72,8 +72,8 @@ covers.
        test then appends a primitive to a buffer that the reset emptied.
      - high
      - The enable of every clock gate includes its domain's reset.
-     - bench ``core_reset`` (reset in mid-traffic). The four-state simulation
-       after reset is not yet run.
+     - bench ``core_reset`` (reset in mid-traffic) and the four-state
+       simulation (``make four-state``)
    * - R6
      - With hresetn taken through a two-flop synchroniser, the AHB slave
        misses the address phases of the first two hclk cycles after release
@@ -92,7 +92,8 @@ covers.
      - high
      - Mode shift holds scan_mode at 1 and times scan_en as an input. Mode
        func holds both at 0.
-     - not yet run (timing in mode shift, scan shift simulation)
+     - scan shift simulation (``make scan-shift``); timing in mode shift is
+       not yet run
    * - R8
      - rst_n falls just after a clk edge while gs_valid is high. The
        registered gs_ready stays high for one more edge and a primitive is
@@ -113,7 +114,7 @@ covers.
      - Pin channels are about 8 um wide. The outline is computed from trial
        synthesis, and if the row does not fit, the floorplan is redrawn
        rather than the utilisation changed.
-     - not yet run (macro placement and the floorplan check)
+     - floorplan check (``make check-floorplan``) and run record trial_place
    * - R10
      - The ECO may change 3% of the cells (about 1,500). 10 ps of hold
        uncertainty on about 1,100 SRAM inputs and the scan hops, and 75 ps
@@ -133,7 +134,7 @@ covers.
      - medium
      - The stage budget is 760 ps, and the broadcast stage holds at most two
        carry-save levels.
-     - not yet run (placed timing at SS)
+     - run records trial_place and place_timing_fix (WNS +36.6 ps)
    * - R12
      - With one arbiter per bank, the one-cycle stall path runs from bank 0
        to the centre and back out to bank 15, about 362 um, which takes 680
@@ -142,7 +143,7 @@ covers.
      - Arbitration and the stall decision are made in bank_arbiter at the
        centre from registered touched-region bits, and the grants are
        registered into the bank ports. The path crosses half the strip.
-     - not yet run (placed timing of the stall path)
+     - run record place_timing_fix (stall path +158.0 ps)
    * - R13
      - A workload sorted by region (256 primitives per pass with one region
        each, 16 per region, in region order) makes the append and the rescan
