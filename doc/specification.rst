@@ -605,7 +605,9 @@ The grid has rails in M1 and M2 along the cell rows, straps in M5 and M6 at a
 pitch of 5.4 um that also run over the macros and land on their M4 supply
 bars, and a mesh in M7 to M9. The M9 straps are the block's supply pins. The
 drop analysis feeds the grid at points that model the parent's grid rather
-than at every strap.
+than at every strap: the parent is taken to reach each rail at every second
+M9 strap, 43.2 um apart, on the block's horizontal centre line (nine points a
+rail).
 
 Static IR drop must stay within 2% on each rail. It is computed with 1.2 mW
 for each active 256x64 macro and 0.7 mW for each active 256x32 macro, 18.4 mW

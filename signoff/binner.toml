@@ -1,10 +1,13 @@
 include = "signoff/binner.limits.toml"
 design = "design.json"
 
+[vars]
+results = "build/flow/results/asap7/binner/base"
+
 [files]
-synth = "build/flow/results/asap7/binner/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/binner/base/6_final.odb"
-gds = "build/flow/results/asap7/binner/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 [[macro]]
 name = "fakeram7_256x32"
@@ -13,6 +16,14 @@ model = ["tb/macros/fakeram7_256x32.sv"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.sv"]
+
+# The parent's grid is taken to reach each rail at every second M9 strap,
+# 43.2 um apart, on the block's horizontal centre line.
+[power]
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+sources.VDD = [["M9", 7.08, 40.23], ["M9", 50.28, 40.23], ["M9", 93.48, 40.23], ["M9", 136.68, 40.23], ["M9", 179.88, 40.23], ["M9", 223.08, 40.23], ["M9", 266.28, 40.23], ["M9", 309.48, 40.23], ["M9", 352.68, 40.23]]
+sources.VSS = [["M9", 5.08, 40.23], ["M9", 48.28, 40.23], ["M9", 91.48, 40.23], ["M9", 134.68, 40.23], ["M9", 177.88, 40.23], ["M9", 221.08, 40.23], ["M9", 264.28, 40.23], ["M9", 307.48, 40.23], ["M9", 350.68, 40.23]]
 
 [[mode]]
 name = "func"
