@@ -74,11 +74,6 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.62
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_check.tcl
 
-# clock tree
-export SKIP_CTS_REPAIR_TIMING = 1
-export BINNER_FLOW_SDC = $(SDC_FILE)
-export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 10
-
-# final report
-export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/upper_layers_rc.tcl
+# Settings from the clock tree on live in backend.mk, so that changing them
+# leaves the placed database standing.
+include $(FLOW_SCRIPTS)/backend.mk

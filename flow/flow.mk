@@ -29,6 +29,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOW_SETTINGS = $(FLOW_VARIANT) $(NUM_CORES) $(FINE_TILES_PER_CYCLE) $(FLOW_DONT_USE) $(notdir $(VERILOG_FILES))
 CONSTRAINTS = $(sort $(wildcard $(PROJECT_DIR)/constraints/*.sdc))
 FLOW_CONFIG = $(FLOW_DIR)/config.mk $(CONSTRAINTS)
+BACKEND_CONFIG = $(FLOW_CONFIG) $(FLOW_DIR)/backend.mk
 
 # Yosys reads only these settings, so the rest of config.mk can change
 # without a new netlist.
@@ -62,7 +63,8 @@ define no_unmatched_names
 	fi
 endef
 
-.PHONY: synth floorplan place cts route final check-floorplan check-floorplan-bad
+.PHONY: synth floorplan place cts grt route final check-floorplan check-floorplan-bad \
+  clock-report clock-report-bad hold-buffers hold-buffers-bad vt-share vt-share-bad layout-image
 
 synth:
 	$(call flow_stage,synth,,$(VERILOG_FILES) $(PROJECT_DIR)/constraints/flow.sdc,do-yosys-canonicalize do-yosys,1_2_yosys.v,$(SYNTH_VARIABLES))
@@ -77,14 +79,19 @@ place: floorplan
 	$(call flow_stage,place,floorplan,$(FLOW_CONFIG) $(addprefix $(FLOW_DIR)/,scan_stitch.tcl place_check.tcl),do-place,3_place.odb)
 
 cts: place
-	$(call flow_stage,cts,place,$(FLOW_CONFIG) $(FLOW_DIR)/post_cts.tcl,do-cts,4_cts.odb)
+	$(call flow_stage,cts,place,$(BACKEND_CONFIG) $(addprefix $(FLOW_DIR)/,cts_setup.tcl macro_clock.tcl post_cts.tcl),do-cts,4_cts.odb)
 	$(call no_unmatched_names,$(FLOW_LOGS)/4_1_cts.log)
 
-route: cts
-	$(call flow_stage,route,cts,$(FLOW_CONFIG),do-route,5_route.odb)
+# Global route is a stage of its own, so that congestion and timing are
+# judged there before the long detailed route starts.
+grt: cts
+	$(call flow_stage,grt,cts,$(BACKEND_CONFIG),do-5_1_grt,5_1_grt.odb)
+
+route: grt
+	$(call flow_stage,route,grt,$(BACKEND_CONFIG),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route.odb)
 
 final: route
-	$(call flow_stage,final,route,$(FLOW_CONFIG) $(FLOW_DIR)/upper_layers_rc.tcl,do-finish,6_final.gds)
+	$(call flow_stage,final,route,$(BACKEND_CONFIG) $(FLOW_DIR)/upper_layers_rc.tcl,do-finish do-gds,6_final.gds)
 
 check-floorplan: place
 	openroad -python -exit $(PROJECT_DIR)/scripts/check_floorplan.py \
@@ -100,3 +107,51 @@ check-floorplan-bad:
 	  --placed $(PLACED_ODB) > $(FLOW_WORK)/check_floorplan_bad.log 2>&1
 	@grep -q "FAIL routing layers: M2..M8" $(FLOW_WORK)/check_floorplan_bad.log
 	@echo "check-floorplan-bad: the bad settings were rejected"
+
+# Own figures on the latest database, or on STAGE_ODB. The clock report runs
+# once a corner, so that each session holds one corner's libraries.
+STAGE_ODB ?= $(lastword $(wildcard $(addprefix $(FLOW_RESULTS)/,4_cts.odb 5_route.odb 6_final.odb)))
+PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
+CELL_LEFS = $(addprefix --lef $(PLATFORM_LEF)/,asap7_tech_1x_201209.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef)
+
+clock_report = (for corner in slow fast; do \
+    CLOCK_REPORT_DB=$(1) CLOCK_REPORT_SDC=$(2) CLOCK_REPORT_CORNER=$$corner \
+    $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$$corner || exit $$?; \
+  done)
+
+clock-report:
+	@test -n "$(STAGE_ODB)" || { echo "error: no database from the clock tree on"; exit 1; }
+	@set -o pipefail; $(call clock_report,$(STAGE_ODB),$(PROJECT_DIR)/constraints/flow.sdc) | grep -E "^(PASS|FAIL|slow|fast) "
+
+clock-report-bad:
+	@! $(call clock_report,$(PROJECT_DIR)/tests/cases/clock_report_bad.def,$(PROJECT_DIR)/tests/cases/clock_report_bad.sdc) \
+	  > $(FLOW_WORK)/clock_report_bad.log 2>&1
+	@grep -q "FAIL slow macro input hold at 10 ps uncertainty" $(FLOW_WORK)/clock_report_bad.log
+	@echo "clock-report-bad: the late macro clock was rejected"
+
+hold-buffers:
+	@test -n "$(STAGE_ODB)" || { echo "error: no database from the clock tree on"; exit 1; }
+	@set -o pipefail; openroad -python -exit $(PROJECT_DIR)/scripts/cell_budgets.py hold $(STAGE_ODB) 2>&1 | grep -E "^(PASS|FAIL|cell|hold)"
+
+hold-buffers-bad:
+	@! openroad -python -exit $(PROJECT_DIR)/scripts/cell_budgets.py hold \
+	  $(PROJECT_DIR)/tests/cases/hold_buffers_bad.def $(CELL_LEFS) > $(FLOW_WORK)/hold_buffers_bad.log 2>&1
+	@grep -q "FAIL hold buffers: 58.82% of cell area, limit 8%" $(FLOW_WORK)/hold_buffers_bad.log
+	@echo "hold-buffers-bad: the hold-heavy netlist was rejected"
+
+vt-share:
+	@test -n "$(STAGE_ODB)" || { echo "error: no database from the clock tree on"; exit 1; }
+	@set -o pipefail; openroad -python -exit $(PROJECT_DIR)/scripts/cell_budgets.py slvt $(STAGE_ODB) 2>&1 | grep -E "^(PASS|FAIL|cells)"
+
+vt-share-bad:
+	@! openroad -python -exit $(PROJECT_DIR)/scripts/cell_budgets.py slvt \
+	  $(PROJECT_DIR)/tests/cases/vt_share_bad.def $(CELL_LEFS) > $(FLOW_WORK)/vt_share_bad.log 2>&1
+	@grep -q "FAIL SLVT cells: 75.00% of cells, limit 32%" $(FLOW_WORK)/vt_share_bad.log
+	@echo "vt-share-bad: the SLVT-heavy netlist was rejected"
+
+layout-image:
+	$(PYTHON_EXE) $(PROJECT_DIR)/scripts/layout_image.py $(FLOW_RESULTS)/6_final.def $(FLOW_WORK)/binner_routed.png \
+	  $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	  $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+	  $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,$(addsuffix .lef,fakeram7_256x32 fakeram_256x64))

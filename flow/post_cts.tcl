@@ -1,9 +1,13 @@
-# Port budgets count from the registers' mean clock arrival, which exists only
-# once the tree is built, so the constraints are read again before repair.
 set ::clock_tree_built 1
-read_sdc $::env(BINNER_FLOW_SDC)
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] macro_clock.tcl]
 
+# Port budgets count from the registers' mean clock arrival, which exists only
+# once the tree is built. The constraints are read again after the SRAM taps,
+# since those load the trunk and move the register chosen as reference.
+read_sdc $::env(BINNER_FLOW_SDC)
+
+estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose

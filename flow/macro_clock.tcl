@@ -1,0 +1,147 @@
+# Each SRAM is tapped off the ungated part of its own registers' tree, at the
+# deepest stage that still arrives MACRO_CLOCK_LEAD ps ahead of them at the
+# fast corner. The lead covers the macros' 50 ps hold at every input without a
+# hold buffer, at the larger hold uncertainty of the ECO revision.
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc is_register {inst} {
+  set master [$inst getMaster]
+  return [expr {![$master isBlock] && [$master isSequential]}]
+}
+
+# registers that reach a macro input through buffers and inverters only
+proc launching_registers {macro} {
+  set found {}
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    for {set step 0} {$step < 8} {incr step} {
+      set driver [net_driver $net]
+      if {$driver eq ""} break
+      set inst [$driver getInst]
+      if {[is_register $inst]} {
+        dict set found [$inst getName] $inst
+        break
+      }
+      set inputs {}
+      foreach pin [$inst getITerms] {
+        if {[$pin isInputSignal]} {
+          lappend inputs $pin
+        }
+      }
+      if {[llength $inputs] != 1} break
+      set net [[lindex $inputs 0] getNet]
+    }
+  }
+  return [dict values $found]
+}
+
+# clock stages above a register, nearest first, gated stages left out
+proc clock_stages {register} {
+  set stages {}
+  set net [[$register findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver [net_driver $net]
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set stages {}
+      set input [$inst findITerm CLK]
+    } else {
+      lappend stages $driver
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return $stages
+}
+
+proc fast_arrival {iterm} {
+  set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  return [get_property $pin arrival_min_rise]
+}
+
+set lead $::env(MACRO_CLOCK_LEAD)
+set buffer_cell [lindex $::env(CTS_BUF_LIST) 0]
+set block [ord::get_db_block]
+estimate_parasitics -placement
+
+# each macro gets its own buffer at its clock pin, fed from the leaf stage of
+# the branch that clocks its nearest launching register
+set macros {}
+foreach entry $::macro_clock_pins {
+  lassign $entry clock_pin
+  set macro [$clock_pin getInst]
+  set registers [launching_registers $macro]
+  if {![llength $registers]} {
+    error "macro clock: no register drives [$macro getName] through buffers"
+  }
+  set arrivals [lmap register $registers { fast_arrival [$register findITerm CLK] }]
+  set reference [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+
+  lassign [$macro getLocation] macro_x macro_y
+  set nearest ""
+  foreach register $registers {
+    lassign [$register getLocation] x y
+    set distance [expr {abs($x - $macro_x) + abs($y - $macro_y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $register
+      set best $distance
+    }
+  }
+  set stages [clock_stages $nearest]
+
+  set name "macro_clock_[llength $macros]"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] $name]
+  lassign [$clock_pin getAvgXY] found pin_x pin_y
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  set macro_net [odb::dbNet_create $block $name]
+  $macro_net setSigType CLOCK
+  [$buffer findITerm Y] connect $macro_net
+  $clock_pin connect $macro_net
+  [$buffer findITerm A] connect [[lindex $stages 0] getNet]
+  lappend macros [dict create pin $clock_pin input [$buffer findITerm A] stages $stages level 0 \
+    reference $reference registers [llength $registers]]
+}
+
+# Macros short of the lead move up one stage per round. The parasitics are
+# estimated once a round, since each estimate covers the whole block.
+for {set round 0} {1} {incr round} {
+  estimate_parasitics -placement
+  set short [lmap macro $macros {
+    expr {[dict get $macro reference] - [fast_arrival [dict get $macro pin]] < $lead ? 1 : 0}
+  }]
+  if {[lsearch $short 1] < 0} break
+  if {$round == 8} {
+    error "macro clock: leads still short after $round rounds"
+  }
+  foreach index [lsearch -all $short 1] {
+    set macro [lindex $macros $index]
+    set level [expr {[dict get $macro level] + 1}]
+    if {$level >= [llength [dict get $macro stages]]} {
+      error "macro clock: no ungated stage gives [[[dict get $macro pin] getInst] getName] a lead of $lead ps"
+    }
+    set input [dict get $macro input]
+    $input disconnect
+    $input connect [[lindex [dict get $macro stages] $level] getNet]
+    lset macros $index [dict replace $macro level $level]
+  }
+}
+
+foreach macro $macros {
+  set pin [dict get $macro pin]
+  set stage [lindex [dict get $macro stages] [dict get $macro level]]
+  puts [format "macro clock: %s from %s, %.1f ps ahead of its %d registers at the fast corner" \
+    [[$pin getInst] getName] [[$stage getInst] getName] \
+    [expr {[dict get $macro reference] - [fast_arrival $pin]}] [dict get $macro registers]]
+}

@@ -1,0 +1,81 @@
+Clock tree and global route
+===========================
+
+The netlist of commit b75787d went through ``make cts`` and global routing
+with the clock-tree settings of the flow (``flow/backend.mk``): a BUFx12 tree
+with the clock wires estimated on M5 (``set_wire_rc -clock -layer M5``), the
+SRAM clock pins held out of the tree and tapped back afterwards, timing
+repair after the tree in both corners with a hold margin of 10 ps.
+
+Tree options
+------------
+
+Trial trees on the trial netlist, built in scratch sessions with the SRAM
+clock pins held out and timed with placement parasitics, before any repair:
+
+=====  =========================================================  ====================  =========  ==========
+Trial  Options beside sink clustering and clock-net repair        clk latency, slow     Hold WNS   Setup WNS
+=====  =========================================================  ====================  =========  ==========
+A      BUFx12 only                                                287 to 458 ps         -104.8     -125.7
+E      A without sink clustering                                  265 to 400 ps         -65.7      -164.9
+H      A with the platform's clock wire RC (51 ohm/um)            299 to 558 ps         -201.7     -184.5
+K      A and no insertion delay                                   192 to 484 ps         -221.8     -279.7
+=====  =========================================================  ====================  =========  ==========
+
+The spread comes from the 60 clock gates: the builder treats their clock pins
+as macro sinks and pads them with delay buffers, so the gated groups land
+between 333 and 458 ps while the free registers sit at 383 to 420 ps. A was
+kept as the best on setup. A trunk of its own along the strip, as the plan
+describes, was not built, and the spread is left to the repair after the
+tree.
+
+SRAM clocks
+-----------
+
+Each SRAM's clock pin gets its own buffer, fed first from its leaf stage and
+then moved one stage up the tree per round until it leads its registers by
+30 ps at the fast corner (``MACRO_CLOCK_LEAD``). The lead covers 50 ps of
+SRAM hold and 10 ps of uncertainty (the ECO revision's) against about 30 ps
+of clock-to-output of the fastest bank-port flop. A first attempt fed many
+macros from one level-1 net spread over 170 um and missed hold by 345.8 ps at
+the fast corner; one buffer per macro cured it.
+
+A second finding: the post-tree hook first read the constraints, and with
+them the port budgets' reference register nearest the mean clock arrival,
+before the SRAM taps loaded the trunk. The taps moved the arrivals, so the
+repair worked against a reference that sign-off would not pick (hold
++9.2 ps in the flow against -31.6 ps in a fresh session). The hook now reads
+the constraints after the taps.
+
+Results on the netlist of commit b75787d
+----------------------------------------
+
+===========================================  ==============  ==============  ==============
+Figure                                       Placed          After the tree  Global route
+===========================================  ==============  ==============  ==============
+Setup WNS, slow (ps)                         +36.6 (ideal)   -1.0            -16.0
+Setup TNS, slow (ps)                         0               -3.1            -60.6
+Setup WNS, fast (ps)                                         +240.8
+Hold WNS, slow / fast (ps)                   -13.0 (ideal)   +3.2 / +4.9     +6.6 (worst)
+Overflow                                                                     0
+Standard cells, taps included                41,636          46,584          47,407
+Cell area, no taps (um2)                     4,810           5,290
+Utilisation, cells and macros                54%             55%             55.7%
+Hold buffers (by name)                       0               4,100, 5.65%
+SLVT cells                                                   10.09%
+===========================================  ==============  ==============  ==============
+
+Clock report (``make clock-report`` on ``4_cts.odb``)::
+
+    corner  clk insertion min/mean/max  spread  SRAM clock min/mean/max  SRAM lead  SRAM in setup  SRAM in hold at 10 ps
+    slow    317.1 / 383.0 / 494.4 ps    177.3   217.8 / 258.7 / 319.9    63.1 ps    +40.4 ps       +115.8 ps
+    fast    179.1 / 221.8 / 291.5 ps    112.4   125.7 / 154.6 / 194.4    27.5 ps    +427.0 ps      +32.4 ps
+
+hclk's insertion is 77.9 ps (slow) and 44.5 ps (fast). Global route found no
+overflow on M2 to M7 (M2 25.8%, M3 17.0%, M4 17.4%, M6 16.2% used) and its
+repair added 51 buffers for 27 slew misses and 422 hold buffers. With no
+overflow and WNS within -30 ps, detailed routing was started.
+
+Unchecked here: the clock-tree spread of 177 ps at the slow corner is above
+what sign-off allows at the port registers unless the port budgets' reference
+registers lie near the mean, and the trunk of the plan was not built.
