@@ -10,7 +10,9 @@ Run                Stage       WNS (ps)    TNS (ps)   Hold (ps)    Overflow    D
 =================  ==========  ==========  =========  ===========  ==========  =========  =================
 trial_synthesis    synthesis   --          --         --           --          --         3,502
 trial_place        placement   -112.9      -9,621.6   -13.1 (1)    0.44% (2)   --         4,301
-place_timing_fix   placement   +36.6       0.0        -13.0 (1)    --          --         --
+place_timing_fix   placement   +36.6       0.0        -13.0 (1)    --          --         4,810
+clock_tree         cts         -1.0        -3.1       +3.2         --          --         5,290
+clock_tree         grt         -16.0       -60.6      +6.6         0           --         --
 =================  ==========  ==========  =========  ===========  ==========  =========  =================
 
 (1) ideal clocks, before the clock tree and hold repair.

@@ -10,39 +10,55 @@ single-port 256x32 SRAMs and the edges in six 256x64 SRAMs, double-buffered.
 Registers sit on AHB-Lite on a 500 MHz clock. The block is one flat level,
 `binner`, placed on ASAP7 at 1.0 GHz.
 
-![Placed layout](runs/trial_place.png)
+![Placed layout](runs/place_timing_fix.png)
 
 ## Targets and results
 
-Figures come from the runs named, at commit 3d95ccf unless the run record
-says otherwise. The block is not signed off.
+The block is not signed off. Figures come from the runs named; the RTL and
+constraints are those of commit b75787d, the flow through placement that of
+commit 48a951e (CI reproduces it exactly), and the clock tree and global
+route that of commit dd4f4ef.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | WNS >= 0 | -112.9 ps after placement, ideal clocks | runs/trial_place.rst |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | WNS >= 0 | +36.6 ps placed (ideal clocks); -16.0 ps at global route | runs/place_timing_fix.rst, runs/clock_tree.rst |
+| Hold at SS and FF, 5 ps uncertainty | >= 0 | +6.6 ps at global route (repaired to 10 ps) | runs/clock_tree.rst |
+| Hold buffers | <= 8% of cell area | 5.65% after the clock tree | runs/clock_tree.rst |
+| SLVT share of cells | <= 32% | 10.09% after the clock tree | runs/clock_tree.rst |
+| Starting utilisation | 52% | 51.9% | runs/place_timing_fix.rst, floorplan check |
+| Signal routing M2 to M7 | no overflow | 0 overflow at global route | runs/clock_tree.rst |
+| Scan | 8 chains, chain 7 on hclk, full scan | chains 0 to 6: 635 x 6 + 632 clk flops, chain 7: 103 hclk flops; a pattern shifted through all 4,545 | `make scan-shift` on the CI placement |
 | Primitives accepted per cycle, sustained workload | >= 0.8 | 0.903 | bench `workload` |
 | Beats sent per cycle, sustained workload | >= 0.8 | 0.946 | bench `workload` |
 | Both rates, workload sorted by region | >= 0.8 | 1.000 and 0.988 | bench `sorted` |
 | Rescan latency, grant to beat on the port | <= 8 cycles | 7 (workload), 8 (after a stall) | bench `workload`, `stall` |
-| Starting utilisation | 52% | 52.1% | runs/trial_place.rst |
-| SLVT share of cells | <= 32% | 9.9% after placement | runs/trial_place.rst |
-| Scan | 8 chains, chain 7 on hclk | 7 x about 583 clk flops, 103 hclk flops | runs/trial_place.rst |
-| Size (estimate) | about 50,000 cells | 26,829 cells at synthesis | runs/trial_synthesis.rst |
-| Hold uncertainty 5 ps, hold buffers <= 8% of cell area | | not yet run (no clock tree) | |
-| Max transition 100 ps on data nets | | no violation after placement | runs/trial_place.rst |
-| Signal routing M2 to M7, static IR drop <= 2% per rail | | not yet run | |
+| Max transition on data nets | 100 ps | 27 slew misses repaired at global route; not signed off | runs/clock_tree.rst |
+| Static IR drop | <= 2% per rail | not yet run | |
+| Size (estimate) | about 50,000 cells | 32,840 cells at synthesis (30,693 without buffers) | runs/trial_synthesis.rst, runs/place_timing_fix.rst |
 
 ## Status
 
-Closed: the RTL at full size, its specification, the reference model and the
-self-checking testbench (all eleven runs pass), the constraints of both
-modes, and the flow through global placement on the designed floorplan with
-scan chains stitched.
+Closed: the RTL at full size (RTL freeze at commit b75787d; a later RTL change
+needs a reason from a report, a review or a failing test), its specification
+and interface, the reference model and the self-checking testbench (all
+eleven runs pass, coverage above 90% of lines and branches, mutants within
+the bars), the constraints of both modes, the flow through global placement
+on the designed floorplan with scan chains stitched, the scan shift through
+every chain, the four-state reset check, and the clock tree and global route
+with no overflow.
 
-Open: placed timing misses by 112.9 ps from logic depth in the region test
-and the fine test (runs/trial_place.rst gives the paths); the clock tree,
-routing, GDS, power and IR drop, the full sign-off run and the ECO revision
-have not been run.
+Open: detailed routing, GDS and the full `signoff` run in both modes have
+not finished; power, IR drop, DRC and LVS are therefore not yet measured.
+The clock tree's spread (177 ps at the slow corner) comes from the builder's
+padding of the 60 clock gates, and the plan's trunk along the strip was not
+built. The ECO revision has not been started.
+
+Known mutant survivors, each within the bars: the advance term of one region
+test's valid flag stuck at 1 (it only clocks a stage-2 register on a bubble,
+which nothing reads), bank 0's SRAM enable stuck at 1 (an idle read whose data
+nothing takes) and an inverted term of the flush marker's sent flag (it can
+send a second marker, which finds an empty buffer and does nothing). No test
+at the ports tells them from the design.
 
 ## Tools
 
@@ -55,10 +71,11 @@ signed off.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test that CI runs: lock, design, bench and mutants in `signoff`, the flow through global placement, `signoff --early` on the placed database and the floorplan check |
+| `make ci` | the test that CI runs: lock, design, bench, coverage and mutants in `signoff`, the four-state check, the flow through global placement, `signoff --early` on the placed database, the floorplan check and the scan shift, with the project's own checks also run on their bad inputs |
 | `make bench` | the testbench on the RTL under `signoff` |
 | `make synth`, `make floorplan`, `make place` | the flow stages, each rerun only when its inputs' content changes |
-| `make cts`, `make route`, `make final` | clock tree, routing and GDS |
+| `make cts`, `make grt`, `make route`, `make final` | clock tree, global route, detailed route and GDS |
+| `make clock-report`, `make hold-buffers`, `make vt-share` | the project's own figures on the latest database |
 | `make signoff` | the full sign-off run on the final database |
 
 The build goes to `build/`, which is never committed. CI runs `.ci/run`,
@@ -69,9 +86,9 @@ which installs what it needs and calls `make ci`.
 | Folder | Contents |
 | --- | --- |
 | rtl/ | SystemVerilog RTL, one module per file |
-| tb/ | the testbench and the SRAM models |
+| tb/ | the testbench, the scan and four-state benches, the SRAM and clock-gate models |
 | model/ | the reference model and the case generator |
-| tests/cases/ | generated cases and the floorplan check's bad input |
+| tests/cases/ | generated cases and the bad inputs of the project's own checks |
 | constraints/ | SDC by mode (func, shift) and the flow's SDC |
 | flow/ | ORFS settings and hook scripts |
 | scripts/ | the project's own checks |
