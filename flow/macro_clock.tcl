@@ -100,8 +100,10 @@ foreach entry $::macro_clock_pins {
   }
   set stages [clock_stages $nearest]
 
+  # the buffer and its net need different names, or the written netlist
+  # cannot be read back
   set name "macro_clock_[llength $macros]"
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] "${name}_buffer"]
   lassign [$clock_pin getAvgXY] found pin_x pin_y
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
