@@ -2,12 +2,12 @@ Biratnagar-BIN integration notes
 ================================
 
 Biratnagar-BIN is delivered as one hard block, ``binner``, a strip with an
-aspect ratio of 4.5:1 that holds its 22 SRAM macros and about 50,000 cells.
+aspect ratio of 4.5:1 that holds its 22 SRAM macros and about 33,000 cells.
 It is placed between geometry setup on its north long edge and the rasterizer
 on its south long edge. AHB-Lite and scan come in on the east short edge. The
-outline is computed from trial synthesis and fixed at RTL freeze. The present
-estimate, derived in "Biratnagar-BIN specification", section Floorplan, is a
-core of 376 x 84 um with a margin of 1.08 um on each side.
+outline is computed from synthesis and fixed at RTL freeze. Derived in
+"Biratnagar-BIN specification", section Floorplan, it is a core of
+351.7 x 78.3 um with a margin of 1.08 um on each side (die 353.9 x 80.5 um).
 
 The ports, formats and registers are specified in "Biratnagar-BIN interface".
 These notes add what the chip must provide and what it can rely on.

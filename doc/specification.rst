@@ -10,8 +10,9 @@ test later finds the tiles that it touches within each region, when its
 buffer is read back for the rasterizer.
 
 The block is one flat level, ``binner``, with 22 SRAM macros, built on ASAP7
-for a 1.0 GHz core clock. Its size is estimated at 50,000 cells until trial
-synthesis gives the count. The ports, formats, binning rules and registers are
+for a 1.0 GHz core clock. Its size was estimated at 50,000 cells. Synthesis
+at FINE_TILES_PER_CYCLE = 16 gives 32,840 cells (run record
+place_timing_fix), so the estimate is corrected to about 33,000. The ports, formats, binning rules and registers are
 specified in "Biratnagar-BIN interface" and are not repeated here.
 
 Data flow
@@ -569,27 +570,26 @@ register_bridge and register_file are placed at the east end.
    * - Setup store
      - 6 x 16.72 x 42 um
      - 4,213 um2
-   * - Standard cells with scan (estimate)
-     - 50,000 cells
-     - 6,500 um2
+   * - Standard cells with scan
+     - 32,840 cells, flops at their scan twins' size
+     - 4,663 um2
    * - Core area at 52% utilisation
-     - (9,831 + 6,500) / 0.52
-     - 31,400 um2
-   * - Core outline at 4.5:1 (estimate)
-     - sqrt(31,400 x 4.5), then 31,400 / 376
-     - 376 x 84 um
+     - (9,630 + 4,663) / 0.52, macros at their Liberty area
+     - 27,490 um2
+   * - Core outline at 4.5:1
+     - sqrt(27,490 x 4.5), on the site and row grid
+     - 351.7 x 78.3 um
    * - Macro row
-     - 234.1 um of macros, eleven channels of 8.1 um, ten gaps of 2.16 um
-     - 345 um
+     - 234.1 um of macros, eleven channels of 8.1 um, ten gaps of 1.08 um
+     - 335.9 um
    * - Bands north and south
-     - (84 - 42) / 2
-     - 21 um each
+     - (78.3 - 42) / 2
+     - 18.2 um each
 
 The outline is computed by the flow from the synthesised area, with every
 flop counted at its scan twin's size, and is fixed at RTL freeze. If the macro
 row does not fit it at 52%, the floorplan is redrawn and the utilisation
-kept. The row is centred and leaves about 15 um at each end of the estimated
-core.
+kept. The row is centred and leaves about 8 um at each end of the core.
 
 Pins and routing
 ~~~~~~~~~~~~~~~~
