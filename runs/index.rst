@@ -15,5 +15,8 @@ clock_tree         cts         -1.0        -3.1       +3.2         --          -
 clock_tree         grt         -16.0       -60.6      +6.6         0           --         --
 =================  ==========  ==========  =========  ===========  ==========  =========  =================
 
+early_signoff_checks records size, structure, crossings and gate-level simulation on
+the clock-tree database.
+
 (1) ideal clocks, before the clock tree and hold repair.
 (2) the placer's estimate of overflowed tiles, not a global route.
