@@ -1,7 +1,8 @@
-# Each SRAM is tapped off the ungated part of its own registers' tree, at the
-# deepest stage that still arrives MACRO_CLOCK_LEAD ps ahead of them at the
-# fast corner. The lead covers the macros' 50 ps hold at every input without a
-# hold buffer, at the larger hold uncertainty of the ECO revision.
+# Each SRAM gets its own clock buffer at its clock pin, fed from the ungated
+# branch that clocks its nearest launching register, at the deepest stage that
+# puts the SRAM MACRO_CLOCK_LEAD ps ahead of those registers at the fast
+# corner. The lead covers the macros' 50 ps hold at every input without a hold
+# buffer, at the larger hold uncertainty of the ECO revision.
 
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
@@ -75,8 +76,7 @@ set buffer_cell [lindex $::env(CTS_BUF_LIST) 0]
 set block [ord::get_db_block]
 estimate_parasitics -placement
 
-# each macro gets its own buffer at its clock pin, fed from the leaf stage of
-# the branch that clocks its nearest launching register
+# own buffers, fed from the leaf stage first
 set macros {}
 foreach entry $::macro_clock_pins {
   lassign $entry clock_pin

@@ -18,9 +18,9 @@ runs used ``-D results=... -D final=4_cts`` to point ``[files]`` at the copy.
 Check          Result  Note
 =============  ======  ==============================================================
 size           PASS    32,840 synthesised cells, 30,693 without buffers and ties
-structure      FAIL    htrans[0] unread and not listed; listed with its reason since
+structure      FAIL    first run: htrans[0] unread and not listed
 structure      PASS    after the listing: 16 constant outputs and 32 unread inputs, each listed
-crossings      FAIL    the read data register is access_read_data, not read_hold
+crossings      FAIL    first run: the read data register is access_read_data, not read_hold
 crossings      PASS    after the rename in the configuration: synchronisers, qualified buses, reset
 gatesim        PASS    all 11 runs on the synthesised and the clock-tree netlist, from three random starts and from all ones (262 s)
 =============  ======  ==============================================================
