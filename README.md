@@ -47,8 +47,15 @@ on the designed floorplan with scan chains stitched, the scan shift through
 every chain, the four-state reset check, and the clock tree and global route
 with no overflow.
 
-Open: detailed routing, GDS and the full `signoff` run in both modes have
-not finished; power, IR drop, DRC and LVS are therefore not yet measured.
+Before routing, `signoff`'s size, structure, crossings and gate-level
+simulation checks pass on the clock-tree database
+(runs/early_signoff_checks.rst). `.ci/run` passed from a clean clone of
+commit dd4f4ef with an empty HOME in 32 minutes at 4 threads on a loaded
+machine.
+
+Open: detailed routing had not finished (runs/clock_tree.rst), so GDS, the
+full `signoff` run in both modes with `--record`, power, IR drop, DRC, LVS and
+equivalence are not yet measured, and there is no runs/signoff.csv yet.
 The clock tree's spread (177 ps at the slow corner) comes from the builder's
 padding of the 60 clock gates, and the plan's trunk along the strip was not
 built. The ECO revision has not been started.
