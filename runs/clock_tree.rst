@@ -85,9 +85,14 @@ Detailed routing
 
 Detailed routing of the global-route database was started with 8 threads
 (``make final``). Its first pass ended with 11,064 violations after about
-24 minutes; the first repair pass brought them to 3,162 at 80% of its work
-after about 30 more minutes. Routing had not finished when this record was
-written, so there is no routed database, GDS or sign-off run of this netlist
+24 minutes, and the first repair pass brought them to 1,279 after about 40
+more minutes::
+
+    [INFO DRT-0199]   Number of violations = 11064.
+    [INFO DRT-0195] Start 1st optimization iteration.
+    [INFO DRT-0199]   Number of violations = 1279.
+
+Routing had not finished when this record was written, so there is no routed database, GDS or sign-off run of this netlist
 yet. A pass of this length suggests crowding at the channel mouths and in
 the dense centre band; the congestion map of the finished route has to be
 read before the next attempt, and global-route adjustments or soft
