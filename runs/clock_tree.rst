@@ -92,8 +92,33 @@ more minutes::
     [INFO DRT-0195] Start 1st optimization iteration.
     [INFO DRT-0199]   Number of violations = 1279.
 
-Routing had not finished when this record was written, so there is no routed database, GDS or sign-off run of this netlist
-yet. A pass of this length suggests crowding at the channel mouths and in
-the dense centre band; the congestion map of the finished route has to be
-read before the next attempt, and global-route adjustments or soft
-blockages at the channel mouths are the first candidates.
+Routing then finished with no marker from the router and no antenna
+violation, and the GDS was streamed (``make final``, 111.5 minutes in all on
+a shared machine).
+
+.. image:: route.png
+   :width: 100%
+
+==================================  ================================
+Figure (flow's final report)        Routed
+==================================  ================================
+Setup WNS / TNS, worst corner       -1.6 / -1.6 ps
+Hold WNS                            +0.2 ps
+Cells, no taps or fill              41,981
+Cell area                           5,346.6 um2
+Utilisation, cells and macros       55.7%
+Hold buffers                        6.37% of cell area
+SLVT cells                          10.31%
+clk insertion, slow                 199.8 / 242.8 / 284.0 ps (spread 84.2)
+SRAM input hold at 10 ps, fast      +15.4 ps
+==================================  ================================
+
+These figures are not sign-off's. A fresh session that extracts the routed
+database and reads the constraints again shows hold at -38.9 ps (slow) and
+-24.8 ps (fast), worst on port paths (scan_in[5] into an output-queue flop)
+and -10.4 ps on u_region_test_8.tile_range, because the extracted clock is
+about 140 ps shorter than the estimate that the tree was built with. This
+database also predates commit cddd59b, so its SRAM clock buffers still share
+their nets' names and sign-off cannot read its netlist; ``make final`` rebuilds
+from the clock tree. KLayout DRC and LVS were not run, and no sign-off run
+was made on it.

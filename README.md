@@ -53,9 +53,15 @@ simulation checks pass on the clock-tree database
 commit dd4f4ef with an empty HOME in 32 minutes at 4 threads on a loaded
 machine.
 
-Open: detailed routing had not finished (runs/clock_tree.rst), so GDS, the
-full `signoff` run in both modes with `--record`, power, IR drop, DRC, LVS and
-equivalence are not yet measured, and there is no runs/signoff.csv yet.
+Detailed routing of the netlist of b75787d finished with no router marker
+and a GDS, at setup -1.6 ps and hold +0.2 ps in the flow's report; a fresh
+extracted session shows hold at -38.9 ps (runs/clock_tree.rst). That
+database predates the clock-buffer naming fix of cddd59b, so `make final`
+must rebuild it from the clock tree before sign-off.
+
+Open: the full `signoff` run in both modes with `--record`, power, IR drop,
+DRC, LVS and equivalence are not yet measured, hold after extraction is not
+closed, and there is no runs/signoff.csv yet.
 The clock tree's spread (177 ps at the slow corner) comes from the builder's
 padding of the 60 clock gates, and the plan's trunk along the strip was not
 built. The ECO revision has not been started.
