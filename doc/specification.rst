@@ -603,11 +603,14 @@ Power grid
 
 The grid has rails in M1 and M2 along the cell rows, straps in M5 and M6 at a
 pitch of 5.4 um that also run over the macros and land on their M4 supply
-bars, and a mesh in M7 to M9. The M9 straps are the block's supply pins. The
-drop analysis feeds the grid at points that model the parent's grid rather
-than at every strap: the parent is taken to reach each rail at every second
-M9 strap, 43.2 um apart, on the block's horizontal centre line (nine points a
-rail).
+bars, M7 straps at 10.8 um, and a mesh of 1.6 um straps at 4.32 um in M8 and
+M9. M8 and M9 carry no signals, so their straps stand close. The kit's M9 has
+0.4 ohm a square, and at a 21.6 um pitch most of the drop lay along the M9
+straps between a feed point and the nearest M8 strap. The M9 straps are the
+block's supply pins. The drop analysis feeds the grid at points that model the
+parent's grid rather than at every strap: the parent is taken to reach each
+rail at every tenth M9 strap, 43.2 um apart, on the block's horizontal centre
+line (nine points a rail, the last on the rail's easternmost strap).
 
 Static IR drop must stay within 2% on each rail. It is computed with 1.2 mW
 for each active 256x64 macro and 0.7 mW for each active 256x32 macro, 18.4 mW

@@ -23,15 +23,16 @@ name = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.sv"]
 lib = "build/macros/fakeram_256x64.lib"
 
-# The parent's grid is taken to reach each rail at every second M9 strap,
-# 43.2 um apart, on the block's horizontal centre line.
+# The parent's grid is taken to reach each rail at every tenth M9 strap,
+# 43.2 um apart, on the block's horizontal centre line, the ninth point on the
+# rail's easternmost strap.
 [power]
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 macro_mw.fakeram7_256x32 = 0.7
 macro_mw.fakeram_256x64 = 1.2
-sources.VDD = [["M9", 7.08, 40.23], ["M9", 50.28, 40.23], ["M9", 93.48, 40.23], ["M9", 136.68, 40.23], ["M9", 179.88, 40.23], ["M9", 223.08, 40.23], ["M9", 266.28, 40.23], ["M9", 309.48, 40.23], ["M9", 352.68, 40.23]]
-sources.VSS = [["M9", 5.08, 40.23], ["M9", 48.28, 40.23], ["M9", 91.48, 40.23], ["M9", 134.68, 40.23], ["M9", 177.88, 40.23], ["M9", 221.08, 40.23], ["M9", 264.28, 40.23], ["M9", 307.48, 40.23], ["M9", 350.68, 40.23]]
+sources.VDD = [["M9", 8.4, 40.23], ["M9", 51.6, 40.23], ["M9", 94.8, 40.23], ["M9", 138.0, 40.23], ["M9", 181.2, 40.23], ["M9", 224.4, 40.23], ["M9", 267.6, 40.23], ["M9", 310.8, 40.23], ["M9", 349.68, 40.23]]
+sources.VSS = [["M9", 6.4, 40.23], ["M9", 49.6, 40.23], ["M9", 92.8, 40.23], ["M9", 136.0, 40.23], ["M9", 179.2, 40.23], ["M9", 222.4, 40.23], ["M9", 265.6, 40.23], ["M9", 308.8, 40.23], ["M9", 352.0, 40.23]]
 
 [[mode]]
 name = "func"
