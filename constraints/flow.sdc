@@ -4,6 +4,13 @@ source constraints/clocks_func.sdc
 source constraints/environment.sdc
 source constraints/ports_func.sdc
 
+# In the shift mode scan_mode bypasses the reset synchroniser and the tester
+# drives rst_n against clk's mean arrival, like the other core inputs. Its hold
+# is timed here as the shift mode times it, so that the repairs cover it. The
+# functional mode cuts that hold, since rst_n is asynchronous there.
+unset_path_exceptions -hold -from [get_ports rst_n]
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports rst_n]
+
 # The flow rebuilds every flop as a scan flop after this file is first read,
 # which would drop the registers that the crossing bounds name. Here they
 # name the clocks instead.
