@@ -72,6 +72,10 @@ export MAX_ROUTING_LAYER = M7
 
 # placement
 export PLACE_DENSITY = 0.62
+
+# Data slew is repaired to 75 ps against the 100 ps limit, which leaves the
+# routed wires their margin and is the ECO revision's limit.
+export SLEW_MARGIN = 25
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_check.tcl
 
 # Settings from the clock tree on live in backend.mk, so that changing them
