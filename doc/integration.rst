@@ -201,8 +201,30 @@ Hand-off views
 --------------
 
 The views for chip integration are GDS, LEF, Liberty, the gate-level netlist,
-SPEF and SDC. ``make final`` runs the flow to the finished layout and leaves
-the GDS (6_final.gds), the netlist (6_final.v), the SDC (6_final.sdc) and the
-SPEF (6_final.spef) in build/flow/results/asap7/binner/base. No make target
-writes the LEF and Liberty abstract yet. The first finished layout and its
-sign-off are recorded in runs/signoff_first_pass.rst.
+SPEF and SDC. ``make views`` runs the flow to the finished layout and writes
+them to build/flow/views/base:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - binner.gds
+     - The streamed layout, with the SRAMs as empty cells, since the kit
+       has no layout for them
+   * - binner.lef
+     - Abstract with pins and obstructions on every layer the block uses
+   * - binner_slow.lib, binner_fast.lib
+     - Timing models at the slow and the fast corner, each written in a
+       session of its own
+   * - binner.v
+     - Final netlist
+   * - binner.spef
+     - Parasitics of the final layout
+   * - binner_func.sdc, binner_shift.sdc
+     - Each mode's constraints as read, with the port budgets resolved
+       against the built tree
+
+The timing models are written from constraints/views.sdc, the functional
+clocks with no driving cell at the inputs, since a driving cell would be
+counted into every arc of the model.

@@ -65,7 +65,7 @@ define no_unmatched_names
 	fi
 endef
 
-.PHONY: synth floorplan place cts grt route final repair check-floorplan check-floorplan-bad \
+.PHONY: synth floorplan place cts grt route final repair views check-floorplan check-floorplan-bad \
   clock-report clock-report-bad hold-buffers hold-buffers-bad vt-share vt-share-bad layout-image eco-headroom
 
 synth:
@@ -207,3 +207,24 @@ layout-image:
 	  $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	  $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
 	  $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,$(addsuffix .lef,fakeram7_256x32 fakeram_256x64))
+
+# Hand-off views of the routed block: GDS, abstract LEF, a timing model at
+# each corner, netlist, parasitics and the modes' constraints as read.
+VIEWS_DIR = $(FLOW_WORK)/views/$(FLOW_VARIANT)
+view_session = VIEW_DB=$(FLOW_RESULTS)/6_final.odb VIEW_SPEF=$(FLOW_RESULTS)/6_final.spef VIEW_DIR=$(VIEWS_DIR) \
+  VIEW_MODEL_SDC=$(PROJECT_DIR)/constraints/views.sdc $(1) \
+  $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/hand_off_views.tcl RUN_LOG_NAME_STEM=views_$(2)
+
+views: final
+	@rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
+	$(call view_session,VIEW_CORNER=slow,slow)
+	$(call view_session,VIEW_CORNER=fast,fast)
+	$(call view_session,VIEW_CORNER=slow VIEW_MODE=func,func)
+	$(call view_session,VIEW_CORNER=slow VIEW_MODE=shift,shift)
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/binner.gds
+	cp $(FLOW_RESULTS)/6_final.v $(VIEWS_DIR)/binner.v
+	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS_DIR)/binner.spef
+	@for view in binner.gds binner.lef binner_slow.lib binner_fast.lib binner.v binner.spef binner_func.sdc binner_shift.sdc; do \
+	  test -s $(VIEWS_DIR)/$$view || { echo "error: no $$view in $(VIEWS_DIR)"; exit 1; }; \
+	done
+	@echo "views: $(VIEWS_DIR)"
