@@ -1,8 +1,11 @@
-# Each SRAM gets its own clock buffer at its clock pin, fed from the ungated
-# branch that clocks its nearest launching register, at the deepest stage that
-# puts the SRAM MACRO_CLOCK_LEAD ps ahead of those registers at the fast
-# corner. The lead covers the macros' 50 ps hold at every input without a hold
-# buffer, at the larger hold uncertainty of the ECO revision.
+# Each SRAM gets its own clock buffer at its clock pin, fed by a branch buffer
+# beside one ungated stage of the branch that clocks its nearest launching
+# register. The branch starts from the stage's own input net, so that the long
+# wire to the SRAM loads no tree net and moves no register below it. The
+# deepest stage that puts the SRAM MACRO_CLOCK_LEAD ps ahead of those registers
+# at the fast corner is taken. The lead covers the macros' 50 ps hold at every
+# input without a hold buffer, at the larger hold uncertainty of the ECO
+# revision.
 
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
@@ -71,6 +74,51 @@ proc fast_arrival {iterm} {
   return [get_property $pin arrival_min_rise]
 }
 
+# The branch buffer takes the stage's place and input. Repeaters every
+# MACRO_CLOCK_SPAN um on the way to the SRAM keep the slew of the long feed low.
+proc tap_stage {macro} {
+  set block [ord::get_db_block]
+  set branch [dict get $macro branch]
+  set stage [[lindex [dict get $macro stages] [dict get $macro level]] getInst]
+  set input [$branch findITerm A]
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  $input connect [[$stage findITerm A] getNet]
+  lassign [$stage getLocation] x0 y0
+  $branch setLocation $x0 $y0
+
+  set buffer [dict get $macro buffer]
+  set name [string range [$buffer getName] 0 end-7]
+  set repeaters [lsearch -all -inline -glob [lmap inst [$block getInsts] { $inst getName }] ${name}_repeater_*]
+  foreach repeater $repeaters {
+    set inst [$block findInst $repeater]
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+  set feed [[$branch findITerm Y] getNet]
+  if {[[$buffer findITerm A] getNet] ne $feed} {
+    [$buffer findITerm A] connect $feed
+  }
+  lassign [$buffer getLocation] x1 y1
+  set span [expr {$::env(MACRO_CLOCK_SPAN) * [$block getDbUnitsPerMicron]}]
+  set count [expr {int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / $span)) - 1}]
+  for {set i 1} {$i <= $count} {incr i} {
+    set repeater [odb::dbInst_create $block [$buffer getMaster] "${name}_repeater_$i"]
+    set fraction [expr {double($i) / ($count + 1)}]
+    $repeater setLocation [expr {round($x0 + ($x1 - $x0) * $fraction)}] [expr {round($y0 + ($y1 - $y0) * $fraction)}]
+    $repeater setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "${name}_feed_$i"]
+    $net setSigType CLOCK
+    [$repeater findITerm Y] connect $net
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $net
+    [$repeater findITerm A] connect $feed
+    set feed $net
+  }
+}
+
 set lead $::env(MACRO_CLOCK_LEAD)
 set buffer_cell [lindex $::env(CTS_BUF_LIST) 0]
 set block [ord::get_db_block]
@@ -100,6 +148,12 @@ foreach entry $::macro_clock_pins {
   }
   set stages [clock_stages $nearest]
 
+  # the clock port's own net is left alone
+  set top [[lindex $stages end] getInst]
+  if {[net_driver [[$top findITerm A] getNet]] eq ""} {
+    set stages [lrange $stages 0 end-1]
+  }
+
   # the buffer and its net need different names, or the written netlist
   # cannot be read back
   set name "macro_clock_[llength $macros]"
@@ -111,9 +165,16 @@ foreach entry $::macro_clock_pins {
   $macro_net setSigType CLOCK
   [$buffer findITerm Y] connect $macro_net
   $clock_pin connect $macro_net
-  [$buffer findITerm A] connect [[lindex $stages 0] getNet]
-  lappend macros [dict create pin $clock_pin input [$buffer findITerm A] stages $stages level 0 \
+
+  set branch [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] "${name}_branch"]
+  $branch setPlacementStatus PLACED
+  set branch_net [odb::dbNet_create $block "${name}_feed"]
+  $branch_net setSigType CLOCK
+  [$branch findITerm Y] connect $branch_net
+  [$buffer findITerm A] connect $branch_net
+  lappend macros [dict create pin $clock_pin buffer $buffer branch $branch stages $stages level 0 \
     reference $reference registers [llength $registers]]
+  tap_stage [lindex $macros end]
 }
 
 # Macros short of the lead move up one stage per round. The parasitics are
@@ -133,10 +194,9 @@ for {set round 0} {1} {incr round} {
     if {$level >= [llength [dict get $macro stages]]} {
       error "macro clock: no ungated stage gives [[[dict get $macro pin] getInst] getName] a lead of $lead ps"
     }
-    set input [dict get $macro input]
-    $input disconnect
-    $input connect [[lindex [dict get $macro stages] $level] getNet]
-    lset macros $index [dict replace $macro level $level]
+    set macro [dict replace $macro level $level]
+    tap_stage $macro
+    lset macros $index $macro
   }
 }
 
