@@ -102,7 +102,7 @@ proc tap_stage {macro} {
     [$buffer findITerm A] connect $feed
   }
   lassign [$buffer getLocation] x1 y1
-  set span [expr {$::env(MACRO_CLOCK_SPAN) * [$block getDbUnitsPerMicron]}]
+  set span [expr {double($::env(MACRO_CLOCK_SPAN)) * [$block getDbUnitsPerMicron]}]
   set count [expr {int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / $span)) - 1}]
   for {set i 1} {$i <= $count} {incr i} {
     set repeater [odb::dbInst_create $block [$buffer getMaster] "${name}_repeater_$i"]
