@@ -28,5 +28,5 @@ bench-ci: macro-views
 early: place macro-views
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out $(SIGNOFF_OUT)/early
 
-signoff: final macro-views
+signoff: fix macro-views
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/binner

@@ -65,7 +65,7 @@ define no_unmatched_names
 	fi
 endef
 
-.PHONY: synth floorplan place cts grt route final repair views check-floorplan check-floorplan-bad \
+.PHONY: synth floorplan place cts grt route final repair fix views check-floorplan check-floorplan-bad \
   clock-report clock-report-bad hold-buffers hold-buffers-bad vt-share vt-share-bad layout-image eco-headroom
 
 synth:
@@ -125,6 +125,33 @@ repair: route
 	  if [ "$$($(repair_hash))" = "$$hash" ]; then echo $$hash > $(REPAIR_STAMP); fi; \
 	fi
 
+# The last hold misses of the routed block, closed by flavour swaps that move
+# no wire (flow/hold_fix.tcl), in a variant of its own whose final database,
+# report and GDS the flow's own finishing steps write.
+FIX_VARIANT = $(FLOW_VARIANT)_fix
+FIX_RESULTS = $(FLOW_WORK)/results/asap7/binner/$(FIX_VARIANT)
+FIX_STAMP = $(FLOW_STAMPS)/fix
+FIX_HOLD_MARGIN ?= 10
+FIX_SETUP_FLOOR ?= 30
+ORFS_FIX = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(FIX_VARIANT),$(ORFS))
+fix_hash = { cat $(FLOW_DIR)/hold_fix.tcl $(PROJECT_DIR)/constraints/flow.sdc $(FLOW_STAMPS)/final; \
+  echo "$(FLOW_SETTINGS) $(FIX_HOLD_MARGIN) $(FIX_SETUP_FLOOR)"; } | sha256sum | cut -d' ' -f1
+
+fix: final
+	@hash=$$($(fix_hash)); \
+	if [ -f $(FIX_RESULTS)/6_final.gds ] && [ "$$(cat $(FIX_STAMP) 2>/dev/null)" = "$$hash" ]; then \
+	  echo "fix: inputs unchanged, 6_final.gds kept"; \
+	else \
+	  rm -rf $(FIX_STAMP) $(FIX_RESULTS) && mkdir -p $(FIX_RESULTS) && \
+	  cp $(addprefix $(FLOW_RESULTS)/,1_2_yosys.v 5_route.sdc 6_1_fill.sdc) $(FIX_RESULTS)/ && \
+	  $(ORFS_FIX) run RUN_SCRIPT=$(FLOW_DIR)/hold_fix.tcl RUN_LOG_NAME_STEM=6_0_hold_fix \
+	    FIX_INPUT=$(FLOW_RESULTS)/6_final.odb FIX_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	    FIX_SDC=$(PROJECT_DIR)/constraints/flow.sdc FIX_HOLD_MARGIN=$(FIX_HOLD_MARGIN) FIX_SETUP_FLOOR=$(FIX_SETUP_FLOOR) && \
+	  test -f $(FIX_RESULTS)/6_1_fill.odb && \
+	  $(ORFS_FIX) do-6_final.sdc do-6_report do-gds && \
+	  if [ "$$($(fix_hash))" = "$$hash" ]; then echo $$hash > $(FIX_STAMP); fi; \
+	fi
+
 check-floorplan: place
 	openroad -python -exit $(PROJECT_DIR)/scripts/check_floorplan.py \
 	  --settings $(FLOW_DIR)/config.mk \
@@ -142,7 +169,7 @@ check-floorplan-bad:
 
 # Own figures on the latest database, or on STAGE_ODB. The clock report runs
 # once a corner, so that each session holds one corner's libraries.
-STAGE_ODB ?= $(lastword $(wildcard $(addprefix $(FLOW_RESULTS)/,4_cts.odb 5_route.odb 6_final.odb)))
+STAGE_ODB ?= $(lastword $(wildcard $(addprefix $(FLOW_RESULTS)/,4_cts.odb 5_route.odb 6_final.odb) $(FIX_RESULTS)/6_final.odb))
 PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
 CELL_LEFS = $(addprefix --lef $(PLATFORM_LEF)/,asap7_tech_1x_201209.lef \
   asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef)
@@ -188,7 +215,7 @@ vt-share-bad:
 # Hold at 10 ps, slew against 75 ps and free room, for the ECO revision, on
 # the signed-off block with the sign-off run's parasitics.
 HEADROOM_SIGNOFF ?= $(PROJECT_DIR)/build/signoff/binner
-HEADROOM_ODB ?= $(FLOW_RESULTS)/6_final.odb
+HEADROOM_ODB ?= $(FIX_RESULTS)/6_final.odb
 
 eco-headroom:
 	@for corner in slow fast; do \
@@ -200,7 +227,7 @@ eco-headroom:
 	    | grep -E "^(slow|fast) " || exit 1; \
 	done
 
-LAYOUT_DEF ?= $(FLOW_RESULTS)/6_final.def
+LAYOUT_DEF ?= $(FIX_RESULTS)/6_final.def
 
 layout-image:
 	$(PYTHON_EXE) $(PROJECT_DIR)/scripts/layout_image.py $(LAYOUT_DEF) $(FLOW_WORK)/binner_routed.png \
@@ -208,22 +235,22 @@ layout-image:
 	  $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
 	  $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,$(addsuffix .lef,fakeram7_256x32 fakeram_256x64))
 
-# Hand-off views of the routed block: GDS, abstract LEF, a timing model at
+# Hand-off views of the routed and fixed block: GDS, abstract LEF, a timing model at
 # each corner, netlist, parasitics and the modes' constraints as read.
 VIEWS_DIR = $(FLOW_WORK)/views/$(FLOW_VARIANT)
-view_session = VIEW_DB=$(FLOW_RESULTS)/6_final.odb VIEW_SPEF=$(FLOW_RESULTS)/6_final.spef VIEW_DIR=$(VIEWS_DIR) \
+view_session = VIEW_DB=$(FIX_RESULTS)/6_final.odb VIEW_SPEF=$(FIX_RESULTS)/6_final.spef VIEW_DIR=$(VIEWS_DIR) \
   VIEW_MODEL_SDC=$(PROJECT_DIR)/constraints/views.sdc $(1) \
   $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/hand_off_views.tcl RUN_LOG_NAME_STEM=views_$(2)
 
-views: final
+views: fix
 	@rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
 	$(call view_session,VIEW_CORNER=slow,slow)
 	$(call view_session,VIEW_CORNER=fast,fast)
 	$(call view_session,VIEW_CORNER=slow VIEW_MODE=func,func)
 	$(call view_session,VIEW_CORNER=slow VIEW_MODE=shift,shift)
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/binner.gds
-	cp $(FLOW_RESULTS)/6_final.v $(VIEWS_DIR)/binner.v
-	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS_DIR)/binner.spef
+	cp $(FIX_RESULTS)/6_final.gds $(VIEWS_DIR)/binner.gds
+	cp $(FIX_RESULTS)/6_final.v $(VIEWS_DIR)/binner.v
+	cp $(FIX_RESULTS)/6_final.spef $(VIEWS_DIR)/binner.spef
 	@for view in binner.gds binner.lef binner_slow.lib binner_fast.lib binner.v binner.spef binner_func.sdc binner_shift.sdc; do \
 	  test -s $(VIEWS_DIR)/$$view || { echo "error: no $$view in $(VIEWS_DIR)"; exit 1; }; \
 	done

@@ -2,7 +2,7 @@ include = "signoff/binner.limits.toml"
 design = "design.json"
 
 [vars]
-results = "build/flow/results/asap7/binner/base"
+results = "build/flow/results/asap7/binner/base_fix"
 final = "6_final"
 
 [files]
