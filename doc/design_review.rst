@@ -93,8 +93,8 @@ covers.
      - Mode shift holds scan_mode at 1 and times scan_en as an input. Mode
        func holds both at 0.
      - scan shift simulation (``make scan-shift``); timing in mode shift in
-       run record signoff_first_pass (scan_en meets setup and hold; rst_n
-       into the reset synchroniser misses hold, listed in signoff/pending)
+       run record signoff_second_pass (scan_en and rst_n meet setup and hold
+       at every corner)
    * - R8
      - rst_n falls just after a clk edge while gs_valid is high. The
        registered gs_ready stays high for one more edge and a primitive is
@@ -126,7 +126,7 @@ covers.
        10 ps of hold uncertainty, the long buses are buffered for 75 ps, hold
        repair keeps a margin within the 8% hold-buffer budget, and room is
        left for ECO buffers near the critical logic.
-     - starting point measured in run record signoff_first_pass (hold at
+     - starting point measured in run record signoff_second_pass (hold at
        10 ps, pins over 75 ps, free room); the ECO itself is not yet run
    * - R11
      - A stage budget of 840 ps assumes 50 ps clock-to-q and no clock

@@ -172,11 +172,13 @@ Power and IR drop
 
 The block has one supply pair, VDD and VSS. Static IR drop inside the block
 must stay within 2% of the supply on each rail, counted from the supply pins
-to the worst cell or macro pin. That 2% is the block's own share. The present
-grid does not meet it yet (4.3% on VDD, runs/signoff_first_pass.rst). The analysis feeds
-the grid at points that model the parent's grid rather than at every strap,
-and the drop in the parent's grid down to the block's pins adds to it, so the
-parent must budget its own drop on top of the block's.
+to the worst cell or macro pin. That 2% is the block's own share, and the
+block holds 1.57% on VDD and 1.89% on VSS (runs/signoff_second_pass.rst). The
+analysis feeds each rail at nine points on the block's horizontal centre line,
+on every tenth M9 strap of the rail, which model the parent's grid rather
+than every strap. The drop in the parent's grid down to those points adds to
+the block's, so the parent must budget its own drop on top of it and reach
+the block's M9 straps at least as densely.
 
 The analysis uses 1.2 mW for each active 256x64 macro and 0.7 mW for each
 active 256x32 macro, 18.4 mW for all 22, with the standard-cell activity of

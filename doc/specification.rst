@@ -627,16 +627,26 @@ on M4 to M7. The plan's trunk along the strip was not built, and the builder's
 own tree is used.
 
 The 22 SRAM clock pins are taken off the tree before it is built. Each SRAM
-then gets its own BUFx12, fed from the stage of the tree that clocks it at
-least 30 ps (fast corner) before the registers that launch into it. That lead
-covers the SRAM's 50 ps hold time at 10 ps of uncertainty, so its inputs need
-no hold buffers.
+then gets its own BUFx12 at its clock pin, fed by a branch buffer placed
+beside the stage of the tree that clocks it at least 30 ps (fast corner)
+before the registers that launch into it. The branch takes that stage's input
+net, so the long feed to the SRAM loads no net of the tree, and a repeater
+stands every 60 um along it. The lead covers the SRAM's 50 ps hold time at
+10 ps of uncertainty, so its inputs need no hold buffers.
 
-Two limits of sign-off are not yet met by this tree. The registers at the
-ports must be clocked within 50 ps of the registers' mean arrival at every
-corner, and every clock pin must see at most 60 ps of slew at the typical
-corner. The builder meets neither on its own, so the port registers' taps and
-the slew of the gated trees' first level must be set when the tree is built.
+The builder leaves some leaf nets wide, mainly below the region tests' clock
+gates, whose registers lie spread along the strip. Every leaf net with more
+than 40 ps of clock slew at the slow corner is split into groups of at most
+40 um, each with a buffer at its centre, and a tree buffer that stands far
+from its loads is moved to their centre. These keep every clock pin within
+the 60 ps limit at the typical corner.
+
+The port budgets count from the registers' mean clock arrival, so the
+registers at the ports must be clocked within 50 ps of it at every corner. A
+port register more than 25 ps from the mean (slow corner, placement
+parasitics) is moved to a nearby leaf net under the same gate that is closer
+to the mean, and an early one with no such net gets a buffer of its own below
+its leaf. The 25 ps leave the rest of the limit to the routed wires.
 
 Timing budgets
 --------------

@@ -16,11 +16,14 @@ clock_tree         grt         -16.0       -60.6      +6.6         0           -
 route_repair       route       -1.6        -1.6       -109.2 (3)   0           0 (4)      5,346.6
 route_repair       repair      -48.1       -840.2     -38.3        0           --         5,433.5
 signoff_first      route       -1.6        -1.6       -109.2 (3)   0           0 (4)      5,346.6
+signoff_second     route       +28.7       0.0        -1.2 (5)     0           0 (4)      5,345.0
+signoff_second     fix         +28.7       0.0        +2.5 (6)     0           0 (4)      5,345.0
 =================  ==========  ==========  =========  ===========  ==========  =========  =================
 
 early_signoff_checks records size, structure, crossings and gate-level simulation on
 the clock-tree database. signoff_first is runs/signoff_first_pass.rst, the
-first full ``signoff`` run, whose figures are in runs/signoff.csv. Routed
+first full ``signoff`` run. signoff_second is runs/signoff_second_pass.rst,
+the run that passed, whose figures are in runs/signoff.csv. Routed
 rows give signoff's figures from its own extraction.
 
 (1) ideal clocks, before the clock tree and hold repair.
@@ -29,3 +32,5 @@ rows give signoff's figures from its own extraction.
 +9.5 ps.
 (4) signoff's DRC on 65 of 324 windows, beyond the rules that stock blocks
 break too.
+(5) shift mode at FF, one endpoint, before ``make fix``.
+(6) FF, both modes; the slow corner holds +23.6 ps.
