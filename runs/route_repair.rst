@@ -90,8 +90,9 @@ Repair stage
 
 ``make repair`` (flow/repair.tcl) starts from the routed database. It
 extracts the wires, reads them at both corners, and reads the constraints of
-constraints/repair.sdc, which are the flow's with the hold of rst_n timed as
-the shift mode times it. It then feeds late port registers from a stage
+constraints/repair.sdc, which were the flow's with the hold of rst_n timed as
+the shift mode times it. The flow's own constraints now time that hold, and
+the stage reads them instead. It then feeds late port registers from a stage
 higher up the tree through a buffer of their own, gives clock pins over 60 ps
 a buffer near them, repairs data slew to 75 ps (the ECO revision's limit),
 and repairs setup and hold at the 10 ps margin. The new and resized cells are

@@ -39,8 +39,8 @@ shift  FF      +864.5          0               -66.8            -129.1
 
 The shift hold misses are rst_n into the reset synchroniser. The functional
 mode cuts that hold, since rst_n is asynchronous there, and so does the
-flow's SDC, so no stage has repaired it. constraints/repair.sdc times it for
-the repair stage.
+flow's SDC, so no stage has repaired it. The flow's SDC now times it
+(runs/signoff_second_pass.rst).
 
 Clocks and slew
 ---------------
