@@ -133,9 +133,12 @@ FIX_RESULTS = $(FLOW_WORK)/results/asap7/binner/$(FIX_VARIANT)
 FIX_STAMP = $(FLOW_STAMPS)/fix
 FIX_HOLD_MARGIN ?= 10
 FIX_SETUP_FLOOR ?= 30
+# Drivers of pins over this slew (ps, either corner, the flow's extraction)
+# take a faster flavour; sign-off read up to 3.1 ps more on the same pins.
+FIX_SLEW_LIMIT ?= 90
 ORFS_FIX = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(FIX_VARIANT),$(ORFS))
 fix_hash = { cat $(FLOW_DIR)/hold_fix.tcl $(PROJECT_DIR)/constraints/flow.sdc $(FLOW_STAMPS)/final; \
-  echo "$(FLOW_SETTINGS) $(FIX_HOLD_MARGIN) $(FIX_SETUP_FLOOR)"; } | sha256sum | cut -d' ' -f1
+  echo "$(FLOW_SETTINGS) $(FIX_HOLD_MARGIN) $(FIX_SETUP_FLOOR) $(FIX_SLEW_LIMIT)"; } | sha256sum | cut -d' ' -f1
 
 fix: final
 	@hash=$$($(fix_hash)); \
@@ -146,7 +149,7 @@ fix: final
 	  cp $(addprefix $(FLOW_RESULTS)/,1_2_yosys.v 5_route.sdc 6_1_fill.sdc) $(FIX_RESULTS)/ && \
 	  $(ORFS_FIX) run RUN_SCRIPT=$(FLOW_DIR)/hold_fix.tcl RUN_LOG_NAME_STEM=6_0_hold_fix \
 	    FIX_INPUT=$(FLOW_RESULTS)/6_final.odb FIX_SPEF=$(FLOW_RESULTS)/6_final.spef \
-	    FIX_SDC=$(PROJECT_DIR)/constraints/flow.sdc FIX_HOLD_MARGIN=$(FIX_HOLD_MARGIN) FIX_SETUP_FLOOR=$(FIX_SETUP_FLOOR) && \
+	    FIX_SDC=$(PROJECT_DIR)/constraints/flow.sdc FIX_HOLD_MARGIN=$(FIX_HOLD_MARGIN) FIX_SETUP_FLOOR=$(FIX_SETUP_FLOOR) FIX_SLEW_LIMIT=$(FIX_SLEW_LIMIT) && \
 	  test -f $(FIX_RESULTS)/6_1_fill.odb && \
 	  $(ORFS_FIX) do-6_final.sdc do-6_report do-gds && \
 	  if [ "$$($(fix_hash))" = "$$hash" ]; then echo $$hash > $(FIX_STAMP); fi; \
