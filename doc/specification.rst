@@ -623,8 +623,11 @@ Clock tree
 clk enters at the centre of the north edge and hclk on the east edge. Both
 trees are built by the flow's clock-tree step from BUFx12 (LVT) buffers, and
 their wires are estimated at the resistance of M5, since clock nets are routed
-on M4 to M7. The plan's trunk along the strip was not built, and the builder's
-own tree is used.
+on M4 to M7. The builder's own tree is used. A trunk along the strip, with a
+tap in each pin channel, copies of each clock gate for each channel and
+balancing buffers in front of the subtrees, was built and routed once; it
+lowered the spread of the clk registers but left two pins of a scan-enable
+net over the data slew limit, and is not part of the flow.
 
 The 22 SRAM clock pins are taken off the tree before it is built. Each SRAM
 then gets its own BUFx12 at its clock pin, fed by a branch buffer placed

@@ -128,3 +128,99 @@ the new buffer names and judged by ``signoff`` with its own extraction, has
 hold at +9.5 ps (func, SS) and +4.5 ps (func, FF), and a mean clk insertion
 of 360.5 ps at the slow corner, close to the estimate
 (runs/signoff_first_pass.rst).
+
+Trunk along the strip
+---------------------
+
+The plan's trunk was built at commit f62af22 (flow/clock_trunk.tcl,
+flow/clock_balance.tcl), on the same netlist and placed database as the
+signed-off block of runs/signoff_second_pass.rst. Trials came first on a
+scratch copy of the placed database, timed with placement parasitics right
+after the tree builder, before any SRAM feed, leaf split or repair:
+
+=====  ====================================================  ======================  ========
+Trial  Structure                                             clk insertion, slow     Spread
+=====  ====================================================  ======================  ========
+T1     trunk and taps only, gates where placement left them  236.7 / 435.7 / 540.3   303.6
+T2     T1 with each gate copied for each channel (8 or more  253.5 / 358.1 / 479.3   225.8
+       registers a copy)
+=====  ====================================================  ======================  ========
+
+T1 showed the cause of the old spread: 43 of the 60 clock gates stood nearest
+one channel, 43 um east of the centre, and their registers lay up to 190 um
+along the strip (a region test's 18 first-stage registers spread over 46 to 233 um),
+so each gated tree crossed half the strip. With copies (T2), each subtree
+was tight (most within 5 ps), but the subtrees' means lay between 255 and
+466 ps: a gate adds its delay, the tree builder balances no subtree against
+another, and the centre tap arrived 57 ps before the others. The flow now
+copies gates down to groups of four registers and puts buffers in front of
+the early subtree roots.
+
+Figures of ``make cts`` and ``make grt`` in variant ``base`` (a run of the
+stage in a scratch variant gave the same figures), against the builder's tree
+of the signed-off block, built on the same placed database (its archived
+databases, read by the same scripts):
+
+===========================================  ==================  ==================
+Figure                                       Builder's tree      Trunk
+===========================================  ==================  ==================
+clk insertion, slow (ps)                     329.6 / 381.9 /     411.7 / 426.5 /
+                                             492.5               510.8
+clk spread, slow / fast (ps)                 162.9 / 94.3        99.1 / 69.4
+SRAM clock lead, slow / fast (latest, ps)    62.7 / 35.0         66.9 / 35.7
+SRAM input hold at 10 ps, fast (ps)          +15.2               +4.4
+Clock-gate copies                            --                  74 (134 gates)
+Balancing buffers                            --                  438
+Hold buffers after the tree                  3,320, 4.56%        2,588, 3.51%
+Setup WNS after the tree, slow (ps)          +19.5               +18.3
+Setup WNS at global route, slow (ps)         +19.3               +21.6
+Overflow at global route                     0                   0
+Slew misses repaired at global route         122 (214 buffers)   194 (378 buffers)
+===========================================  ==================  ==================
+
+The balancing stopped after its four rounds with 49 roots still more than
+15 ps early, since each round's buffers also load the nets above them and
+the latest root moved from 407.1 to 429.9 ps. The slew repair at global route
+added 378 buffers against 214 on the builder's tree. 70 buffers of the
+repairs (named wire* and load_slew*) drive a clock gate's enable or test
+enable directly, nets that now reach copies along the strip; where the rest
+of the new buffers stand was not traced. With no overflow and setup met at global
+route, detailed routing was started.
+
+The routed trunk
+~~~~~~~~~~~~~~~~
+
+Detailed routing took 2 h 20 min on 8 threads and ended with no violation
+(11,632 after the first pass). ``make fix`` at first closed no hold miss:
+12 endpoints at FF, all on the inputs of ``u_setup_store.u_sram_0_1``, missed
+by up to 6.3 ps, since that SRAM's feed hangs on the west spine while the
+registers that write it hang on the centre tap, which the routed wires made
+earlier. The fix stage was extended (flow/hold_fix.tcl): where no buffer is
+left to slow, an SRAM's own clock buffers take a faster flavour and then the
+launching register a slower one, and the driver of a pin over 90 ps of slew
+takes a faster flavour. ``signoff run signoff/binner.toml --only timing`` on
+the result:
+
+==============================  ==============================================
+Item                            Trunk, routed and fixed
+==============================  ==============================================
+Setup WNS, func SS / TT / FF    +16.2 / +172.7 / +246.3 ps
+Hold WNS, SS / TT / FF          +20.3 / +13.0 / +4.9 ps (both modes)
+clk latency, SS                 389.0 ps mean (signoff's figure)
+clock skew                      134.5 ps (signoff's figure)
+port skew, clk                  26.5 ps SS, 24.4 TT, 23.0 FF (limit 50)
+clock-pin slew, TT              44.6 ps (limit 60)
+slew                            FAIL: wire21090/A 104.8 ps and
+                                u_setup_input.u_broadcast_gate.u_icg_4/SE
+                                104.1 ps at SS (limit 100)
+==============================  ==============================================
+
+The two slow pins lie on one net of scan_en, driven by a BUFx16f 89 um east
+of its four loads, two of them clock-gate copies. The driver was already
+taken to SLVT, where the flow's own timing still read 103.1 ps; a stronger
+cell or a buffer nearer the loads needs routing again. The flow therefore
+went back to the builder's tree (commit 2f76411 reverts f62af22), whose block
+passed sign-off; the trunk's databases were kept out of the build's variant
+``base`` and no full sign-off run was made on them. Buffering such a net on
+the routed database needs an ECO stage with incremental routing, which the
+project does not have yet.

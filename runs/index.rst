@@ -18,12 +18,19 @@ route_repair       repair      -48.1       -840.2     -38.3        0           -
 signoff_first      route       -1.6        -1.6       -109.2 (3)   0           0 (4)      5,346.6
 signoff_second     route       +28.7       0.0        -1.2 (5)     0           0 (4)      5,345.0
 signoff_second     fix         +28.7       0.0        +2.5 (6)     0           0 (4)      5,345.0
+clock_tree trunk   cts         +18.3       0.0        +7.0         --          --         5,376.5
+clock_tree trunk   grt         +21.6       0.0        --           0           --         --
+clock_tree trunk   fix         +16.2       0.0        +4.9 (7)     0           --         --
+signoff_third      fix         +28.7       0.0        +5.4 (8)     0           0 (4)      5,345.0
 =================  ==========  ==========  =========  ===========  ==========  =========  =================
 
 early_signoff_checks records size, structure, crossings and gate-level simulation on
 the clock-tree database. signoff_first is runs/signoff_first_pass.rst, the
 first full ``signoff`` run. signoff_second is runs/signoff_second_pass.rst,
-the run that passed, whose figures are in runs/signoff.csv. Routed
+the run that passed; signoff_third is runs/signoff_third_pass.rst, the same
+block after the extended ``make fix``, whose figures are in runs/signoff.csv.
+The clock_tree trunk rows are the trunk along the strip (runs/clock_tree.rst),
+which was routed and then set aside. Routed
 rows give signoff's figures from its own extraction.
 
 (1) ideal clocks, before the clock tree and hold repair.
@@ -34,3 +41,5 @@ rows give signoff's figures from its own extraction.
 break too.
 (5) shift mode at FF, one endpoint, before ``make fix``.
 (6) FF, both modes; the slow corner holds +23.6 ps.
+(7) signoff --only timing; two pins over the 100 ps slew limit (104.8 ps).
+(8) shift mode at FF; the functional mode holds +7.3 ps.

@@ -17,10 +17,10 @@ binner,core_area_um2,27538.3
 binner,die_area_um2,28471.7
 binner,excepted_endpoints,320
 binner,exceptions,9
-binner,hold_slack_ns,0.002453
+binner,hold_slack_ns,0.005423
 binner,max_delays_ns,1
 binner,period_ns,1
-binner,power_mw,42.5691
+binner,power_mw,42.5677
 binner,rescan_rate_scaled,0.946
 binner,setup_slack_ns,0.028676
 binner,synth_cells,32840

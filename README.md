@@ -15,30 +15,31 @@ Registers sit on AHB-Lite on a 500 MHz clock. The block is one flat level,
 ## Targets and results
 
 The block is signed off: `signoff` gave SIGNOFF PASS on variant `base_fix`
-(runs/signoff_second_pass.rst, runs/signoff.csv), with the netlist of commit
-b75787d and the layout of `make fix` at commit c284d23. Bench and own-check
-figures are from the same run and database. Slow is SS, fast FF.
+(runs/signoff_third_pass.rst, runs/signoff.csv), with the netlist of commit
+b75787d, the routed database of commit c284d23 and `make fix` at commit
+16fdf65. Bench and own-check figures are from the same run and database.
+Slow is SS, fast FF.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Setup at 1.0 GHz, 5% OCV, 30 ps uncertainty | WNS >= 0 | func: +28.7 ps SS, +177.3 TT, +255.3 FF; shift: +715.4 ps SS | signoff_second_pass |
-| Hold, 5 ps uncertainty | >= 0 | +23.6 ps SS, +10.5 TT, +2.5 FF, in both modes | signoff_second_pass |
-| Max transition | 100 ps | worst 95.1 ps at SS, no pin over | signoff_second_pass |
-| Clock-pin slew at TT | 60 ps | worst 38.6 ps | signoff_second_pass |
-| Port registers around the mean clock arrival | 50 ps | 33.4 ps SS, 28.4 TT, 24.9 FF (clk); 5.3 ps (hclk) | signoff_second_pass |
-| clk insertion and spread (extracted) | | SS 311.5 / 362.6 / 475.3 ps, spread 163.8; FF 180.3 / 214.0 / 275.1 ps, spread 94.8 | `make clock-report`, signoff_second_pass |
+| Setup at 1.0 GHz, 5% OCV, 30 ps uncertainty | WNS >= 0 | func: +28.7 ps SS, +177.3 TT, +255.3 FF; shift: +715.4 ps SS | signoff_third_pass |
+| Hold, 5 ps uncertainty | >= 0 | func: +23.6 ps SS, +11.8 TT, +7.3 FF; shift: +23.6 SS, +11.3 TT, +5.4 FF | signoff_third_pass |
+| Max transition | 100 ps | worst 89.6 ps at SS, no pin over | signoff_third_pass |
+| Clock-pin slew at TT | 60 ps | worst 38.6 ps | signoff_third_pass |
+| Port registers around the mean clock arrival | 50 ps | 33.4 ps SS, 28.4 TT, 24.9 FF (clk); 5.3 ps (hclk) | signoff_third_pass |
+| clk insertion and spread (extracted) | | SS 311.5 / 362.6 / 475.3 ps, spread 163.8; FF 180.3 / 214.0 / 275.1 ps, spread 94.8 | `make clock-report`, signoff_third_pass |
 | Hold buffers | <= 8% of cell area | 4.79% (3,515 cells) | `make hold-buffers` |
-| SLVT share of cells | <= 32% | 10.04% | `make vt-share` |
-| Starting utilisation | 52% | 51.9%; 55.7% routed | floorplan check, signoff_second_pass |
-| Signal routing M2 to M7 | no overflow | 0 overflow, no router marker, 238,153 um of wire | signoff_second_pass |
-| Static IR drop | <= 2% per rail | 1.57% VDD, 1.89% VSS | signoff_second_pass |
-| Power on the workload | | 42.6 mW (SRAMs at the specification's figures) | signoff_second_pass |
-| DRC, LVS | no error beyond a stock block's | DRC 0 judged markers on 65 of 324 windows; LVS pins and ports match | signoff_second_pass |
+| SLVT share of cells | <= 32% | 10.05% | `make vt-share` |
+| Starting utilisation | 52% | 51.9%; 55.7% routed | floorplan check, signoff_third_pass |
+| Signal routing M2 to M7 | no overflow | 0 overflow, no router marker, 238,153 um of wire | signoff_third_pass |
+| Static IR drop | <= 2% per rail | 1.57% VDD, 1.89% VSS | signoff_third_pass |
+| Power on the workload | | 42.6 mW (SRAMs at the specification's figures) | signoff_third_pass |
+| DRC, LVS | no error beyond a stock block's | DRC 0 judged markers on 65 of 324 windows; LVS pins and ports match | signoff_third_pass |
 | Scan | 8 chains, chain 7 on hclk | chains 0 to 5: 635 flops, chain 6: 632, chain 7: 103 hclk flops; a pattern through all 4,545 on the final netlist | `make scan-shift` |
 | Primitives accepted per cycle, workload | >= 0.8 | 0.903 (sorted 1.000) | bench `workload`, `sorted` |
 | Beats sent per cycle, workload | >= 0.8 | 0.946 (sorted 0.988) | bench `workload`, `sorted` |
 | Rescan latency, grant to beat | <= 8 cycles | 7, and 8 after a stall | bench `workload`, `stall` |
-| Size (estimate) | about 50,000 cells | 32,840 at synthesis, 41,311 routed without taps and fill | trial_synthesis, signoff_second_pass |
+| Size (estimate) | about 50,000 cells | 32,840 at synthesis, 41,311 routed without taps and fill | trial_synthesis, signoff_third_pass |
 
 ## Status
 
@@ -54,18 +55,27 @@ netlist, the four-state reset check, hold buffers, SLVT share, the floorplan
 check and the clock report. `make views` writes the hand-off views (GDS, LEF,
 Liberty at the slow and fast corners, netlist, SPEF and each mode's SDC).
 `.ci/run` passed from a clean clone of commit c284d23 with an empty HOME in
-25.4 minutes; the later commits change documents only.
+25.4 minutes; the later commits change the fix stage and documents, which
+CI does not run.
 
 Open:
 
-- The planned trunk along the strip was not built. The builder's tree, with
-  the SRAMs on branches of their own, split leaves and port registers held
-  near the mean, meets every clock limit, but all clk registers still spread
-  over 164 ps at SS.
-- Hold at FF has only 2.5 ps to spare. At the ECO revision's 10 ps of
-  uncertainty two endpoints miss by 2.5 ps, and 208 pins are over its 75 ps
-  slew limit (runs/signoff_second_pass.rst).
-- DRC is judged on 65 of the die's 324 windows, as `signoff` draws them.
+- The planned trunk along the strip is not in the flow. It was built and
+  routed (commit f62af22, runs/clock_tree.rst): it cut the spread of the
+  clk registers at the clock-tree stage from 162.9 to 99.1 ps at SS, and its
+  routed block met setup, hold and every clock limit in sign-off's timing,
+  but two pins of one scan-enable net stayed over the 100 ps slew limit
+  (104.8 ps at SS), which a flavour swap cannot mend. Commit 2f76411 went
+  back to the builder's tree, whose clk registers spread over 164 ps at SS.
+  Buffering such a net needs an ECO stage with incremental routing, which
+  the flow does not have yet.
+- Hold at FF has 5.4 ps to spare in the shift mode and 7.3 ps in the
+  functional mode. At the ECO revision's 10 ps of uncertainty no functional
+  endpoint misses (shift not measured there), and 206 pins are over its
+  75 ps slew limit at SS (runs/signoff_third_pass.rst).
+- DRC is judged on 65 of the die's 324 windows, as `signoff` draws them. Its
+  unjudged markers rose with the denser M8 and M9 straps (rule V7.M8.AUX.2,
+  8,785 to 34,224).
 - `make repair`, a repair stage after routing, made timing worse in its one
   run (runs/route_repair.rst) and is not used. `make fix` closes the last
   hold misses by flavour swaps instead.
@@ -95,7 +105,7 @@ signed off.
 | `make bench` | the testbench on the RTL under `signoff` |
 | `make synth`, `make floorplan`, `make place` | the flow stages, each rerun only when its inputs' content changes |
 | `make cts`, `make grt`, `make route`, `make final` | clock tree, global route, detailed route and GDS |
-| `make fix` | the last hold misses of the routed block, closed by threshold-voltage swaps that move no wire, then the final database and GDS in variant `base_fix`, which sign-off reads |
+| `make fix` | the last hold and slew misses of the routed block, closed by threshold-voltage swaps that move no wire (path buffers, an SRAM's clock feed, launching registers, drivers of slow pins), then the final database and GDS in variant `base_fix`, which sign-off reads |
 | `make views` | the hand-off views in build/flow/views/base: GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and each mode's SDC |
 | `make repair` | hold, setup, slew and port-skew repair against the routed block's extracted wires, then routing, fill and GDS again in variant `base_repair`; its first run made timing worse, and sign-off does not read it |
 | `make clock-report`, `make hold-buffers`, `make vt-share` | the project's own figures on the latest database (`CLOCK_SIGNOFF=build/signoff/binner` reads that run's extracted wires) |
