@@ -126,8 +126,10 @@ repair: route
 	fi
 
 # The last hold misses of the routed block, closed by flavour swaps that move
-# no wire (flow/hold_fix.tcl), in a variant of its own whose final database,
-# report and GDS the flow's own finishing steps write.
+# no wire (flow/hold_fix.tcl); then the slew misses that the swaps leave, each
+# mended by a buffer with incremental routing (flow/eco_buffer.tcl). Both run
+# in a variant of its own whose final database, report and GDS the flow's own
+# finishing steps write.
 FIX_VARIANT = $(FLOW_VARIANT)_fix
 FIX_RESULTS = $(FLOW_WORK)/results/asap7/binner/$(FIX_VARIANT)
 FIX_STAMP = $(FLOW_STAMPS)/fix
@@ -136,9 +138,16 @@ FIX_SETUP_FLOOR ?= 30
 # Drivers of pins over this slew (ps, either corner, the flow's extraction)
 # take a faster flavour; sign-off read up to 3.1 ps more on the same pins.
 FIX_SLEW_LIMIT ?= 90
+# The repeater for pins still over FIX_SLEW_LIMIT, how often the detailed
+# router may stop at a pin without access point before the stage fails, and
+# the number of its last pass (-droute_end_iter; passes count from 0). Each
+# pass visits the whole die, about 30 minutes on 8 threads here.
+ECO_BUFFER ?= BUFx4f_ASAP7_75t_L
+ECO_ROUTE_ATTEMPTS ?= 4
+ECO_ROUTE_END_ITERATION ?= 1
 ORFS_FIX = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(FIX_VARIANT),$(ORFS))
-fix_hash = { cat $(FLOW_DIR)/hold_fix.tcl $(PROJECT_DIR)/constraints/flow.sdc $(FLOW_STAMPS)/final; \
-  echo "$(FLOW_SETTINGS) $(FIX_HOLD_MARGIN) $(FIX_SETUP_FLOOR) $(FIX_SLEW_LIMIT)"; } | sha256sum | cut -d' ' -f1
+fix_hash = { cat $(FLOW_DIR)/hold_fix.tcl $(FLOW_DIR)/eco_buffer.tcl $(PROJECT_DIR)/constraints/flow.sdc $(FLOW_STAMPS)/final; \
+  echo "$(FLOW_SETTINGS) $(FIX_HOLD_MARGIN) $(FIX_SETUP_FLOOR) $(FIX_SLEW_LIMIT) $(ECO_BUFFER) $(ECO_ROUTE_ATTEMPTS) $(ECO_ROUTE_END_ITERATION)"; } | sha256sum | cut -d' ' -f1
 
 fix: final
 	@hash=$$($(fix_hash)); \
@@ -149,7 +158,12 @@ fix: final
 	  cp $(addprefix $(FLOW_RESULTS)/,1_2_yosys.v 5_route.sdc 6_1_fill.sdc) $(FIX_RESULTS)/ && \
 	  $(ORFS_FIX) run RUN_SCRIPT=$(FLOW_DIR)/hold_fix.tcl RUN_LOG_NAME_STEM=6_0_hold_fix \
 	    FIX_INPUT=$(FLOW_RESULTS)/6_final.odb FIX_SPEF=$(FLOW_RESULTS)/6_final.spef \
-	    FIX_SDC=$(PROJECT_DIR)/constraints/flow.sdc FIX_HOLD_MARGIN=$(FIX_HOLD_MARGIN) FIX_SETUP_FLOOR=$(FIX_SETUP_FLOOR) FIX_SLEW_LIMIT=$(FIX_SLEW_LIMIT) && \
+	    FIX_SDC=$(PROJECT_DIR)/constraints/flow.sdc FIX_HOLD_MARGIN=$(FIX_HOLD_MARGIN) FIX_SETUP_FLOOR=$(FIX_SETUP_FLOOR) FIX_SLEW_LIMIT=$(FIX_SLEW_LIMIT) \
+	    FIX_OUTPUT=$(FIX_RESULTS)/6_0_swapped.odb && \
+	  $(ORFS_FIX) run RUN_SCRIPT=$(FLOW_DIR)/eco_buffer.tcl RUN_LOG_NAME_STEM=6_0_eco_buffer \
+	    ECO_INPUT=$(FIX_RESULTS)/6_0_swapped.odb ECO_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	    ECO_SDC=$(PROJECT_DIR)/constraints/flow.sdc ECO_SLEW_LIMIT=$(FIX_SLEW_LIMIT) ECO_BUFFER=$(ECO_BUFFER) \
+	    ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) ECO_OUTPUT=$(FIX_RESULTS)/6_1_fill.odb && \
 	  test -f $(FIX_RESULTS)/6_1_fill.odb && \
 	  $(ORFS_FIX) do-6_final.sdc do-6_report do-gds && \
 	  if [ "$$($(fix_hash))" = "$$hash" ]; then echo $$hash > $(FIX_STAMP); fi; \

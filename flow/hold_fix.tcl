@@ -206,4 +206,4 @@ report_slack after
 set misses [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]]
 set slow [expr {[llength [slow_drivers $slew_limit]] / 3}]
 puts "hold fix: [dict size $swapped] cells swapped, $misses hold endpoints still below 0 ps, $slow pins over $slew_limit ps"
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_db $::env(FIX_OUTPUT)
