@@ -224,3 +224,49 @@ passed sign-off; the trunk's databases were kept out of the build's variant
 ``base`` and no full sign-off run was made on them. Buffering such a net on
 the routed database needs an ECO stage with incremental routing, which the
 project does not have yet.
+
+A repeater on the routed trunk
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fix stage got a second step (flow/eco_buffer.tcl): for each net with a
+pin still over 90 ps after the swaps, a buffer goes halfway between the
+driver and the centroid of the slow pins and takes the loads nearer that
+centroid; only the new buffer is legalised, the split net and the new one
+lose their wires, and global and detailed routing run incrementally. On the
+trunk's swapped database it found the same net (102.5 and 103.1 ps in the
+flow's extraction), put a BUFx4f (LVT) at (177.44, 65.34) um for all four
+loads, and global routing rebuilt the two nets. Detailed routing did not
+come through:
+
+============================  ==============================================
+Run                           Detailed routing after the buffer
+============================  ==============================================
+first, scratch variant        pass 0: 928 markers, pass 1: 916 when stopped
+                              by hand, about 30 minutes a pass
+second, ``make fix`` with     pass 0: 928, pass 1: 907, then DRT-1231 (no
+three passes                  access point) on the SE pins of
+                              ``u_setup_input.broadcast_tag[8]`` and
+                              ``u_rescan_engine.current_onehot[8]``, nets
+                              that the buffer did not touch; ``make fix``
+                              failed after 2 h 1 min
+============================  ==============================================
+
+The second run was meant to retry after such an error, with the named pins'
+nets unrouted, but the router's error carries only its number, so the retry
+never started; the stage now reads the pins from the router's output, which
+it keeps (Tcl ``tee``), and stops after pass 1. That version was not run to
+the end on the trunk here.
+
+The markers do not come from the buffer. The router's own check
+(``drt::check_drc``, in eight slices of the die, since the whole die ran out
+of memory) on the trunk's routed database before any change, whose full
+route had ended with no marker, gave 591: 404 end-of-line keep-out, 107 metal
+spacing, 36 end-of-line spacing, 32 corner spacing and 12 minimum width,
+365 on M2 and 182 on M3, most at three heights (y = 3.96, 67.84 and
+75.78 um). It therefore marks the wiring as read back from the database, and
+no pass clears those marks. The stage fails only on a marker of a net that
+it rebuilt and counts the rest. Whether sign-off's DRC sees anything at
+these places was not checked.
+
+The flow keeps the builder's tree. The stage runs in ``make fix`` and leaves
+a block with no pin over 90 ps unchanged, as on the signed-off block.

@@ -30,7 +30,9 @@ first full ``signoff`` run. signoff_second is runs/signoff_second_pass.rst,
 the run that passed; signoff_third is runs/signoff_third_pass.rst, the same
 block after the extended ``make fix``, whose figures are in runs/signoff.csv.
 The clock_tree trunk rows are the trunk along the strip (runs/clock_tree.rst),
-which was routed and then set aside. Routed
+which was routed and then set aside; the repeater that ``make fix`` puts on
+its slow scan-enable net was placed and globally routed, but detailed
+routing did not finish, so that run has no row. Routed
 rows give signoff's figures from its own extraction.
 
 (1) ideal clocks, before the clock tree and hold repair.

@@ -18,6 +18,9 @@ The block is signed off: `signoff` gave SIGNOFF PASS on variant `base_fix`
 (runs/signoff_third_pass.rst, runs/signoff.csv), with the netlist of commit
 b75787d, the routed database of commit c284d23 and `make fix` at commit
 16fdf65. Bench and own-check figures are from the same run and database.
+`make fix` with the repeater step gave the same final database again (the
+.odb byte for byte, the GDS equal in KLayout's layout comparison), since no
+pin of this block is over 90 ps after the swaps.
 Slow is SS, fast FF.
 
 | Target | Limit | Measured | Run |
@@ -66,8 +69,13 @@ Open:
   but two pins of one scan-enable net stayed over the 100 ps slew limit
   (104.8 ps at SS), which a flavour swap cannot mend. Commit 2f76411 went
   back to the builder's tree, whose clk registers spread over 164 ps at SS.
-  Buffering such a net needs an ECO stage with incremental routing, which
-  the flow does not have yet.
+  `make fix` now has a step that buffers such a net on the routed database
+  with incremental routing (flow/eco_buffer.tcl). On the trunk it placed the
+  buffer and rebuilt the two nets, but detailed routing did not finish: the
+  router's own check marks about 900 places of the untouched wiring, which
+  no pass clears, and its third pass stopped at two pins without access
+  point (runs/clock_tree.rst). The retry after such a stop is written but has
+  not yet been run to the end.
 - Hold at FF has 5.4 ps to spare in the shift mode and 7.3 ps in the
   functional mode. At the ECO revision's 10 ps of uncertainty no functional
   endpoint misses (shift not measured there), and 206 pins are over its
@@ -104,7 +112,7 @@ signed off.
 | `make bench` | the testbench on the RTL under `signoff` |
 | `make synth`, `make floorplan`, `make place` | the flow stages, each rerun only when its inputs' content changes |
 | `make cts`, `make grt`, `make route`, `make final` | clock tree, global route, detailed route and GDS |
-| `make fix` | the last hold and slew misses of the routed block, closed by threshold-voltage swaps that move no wire (path buffers, an SRAM's clock feed, launching registers, drivers of slow pins), then the final database and GDS in variant `base_fix`, which sign-off reads |
+| `make fix` | the last hold and slew misses of the routed block, closed by threshold-voltage swaps that move no wire (path buffers, an SRAM's clock feed, launching registers, drivers of slow pins); then a repeater, with incremental routing, on each net with a pin still over 90 ps (none on the signed-off block); then the final database and GDS in variant `base_fix`, which sign-off reads |
 | `make views` | the hand-off views in build/flow/views/base: GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and each mode's SDC |
 | `make repair` | hold, setup, slew and port-skew repair against the routed block's extracted wires, then routing, fill and GDS again in variant `base_repair`; its first run made timing worse, and sign-off does not read it |
 | `make clock-report`, `make hold-buffers`, `make vt-share` | the project's own figures on the latest database (`CLOCK_SIGNOFF=build/signoff/binner` reads that run's extracted wires) |
