@@ -57,8 +57,8 @@ project's own checks pass: scan shift through every chain of the final
 netlist, the four-state reset check, hold buffers, SLVT share, the floorplan
 check and the clock report. `make views` writes the hand-off views (GDS, LEF,
 Liberty at the slow and fast corners, netlist, SPEF and each mode's SDC).
-`.ci/run` passed from a clean clone of commit d24f0d4 with an empty HOME in
-21.7 minutes.
+`.ci/run` passed from a clean clone of commit e845b97 with an empty HOME in
+22.5 minutes.
 
 Open:
 
