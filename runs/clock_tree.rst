@@ -254,8 +254,14 @@ three passes                  access point) on the SE pins of
 The second run was meant to retry after such an error, with the named pins'
 nets unrouted, but the router's error carries only its number, so the retry
 never started; the stage now reads the pins from the router's output, which
-it keeps (Tcl ``tee``), and stops after pass 1. That version was not run to
-the end on the trunk here.
+it keeps (Tcl ``tee``), and stops after pass 1. That version (commit
+05e786c) was run on the same swapped database in a scratch variant: passes 0
+and 1 ended with 928 and 907 markers and no stop at a pin, and the stage
+failed as it should, on two shorts on M3 between the new buffer's output net
+and two other nets, at (161.50, 66.49) and (133.99, 62.30) um. The other
+905 markers were metal spacing. So the repeater's net needs a clean route
+before the trunk can be signed off: the router's passes did not clear the
+shorts, and what causes them was not examined.
 
 The markers do not come from the buffer. The router's own check
 (``drt::check_drc``, in eight slices of the die, since the whole die ran out

@@ -73,9 +73,9 @@ Open:
   with incremental routing (flow/eco_buffer.tcl). On the trunk it placed the
   buffer and rebuilt the two nets, but detailed routing did not finish: the
   router's own check marks about 900 places of the untouched wiring, which
-  no pass clears, and its third pass stopped at two pins without access
-  point (runs/clock_tree.rst). The retry after such a stop is written but has
-  not yet been run to the end.
+  no pass clears; one run stopped at two pins without access point, and the
+  next, with the retry for such a stop, left two shorts on the new buffer's
+  net, so the stage failed (runs/clock_tree.rst).
 - Hold at FF has 5.4 ps to spare in the shift mode and 7.3 ps in the
   functional mode. At the ECO revision's 10 ps of uncertainty no functional
   endpoint misses (shift not measured there), and 206 pins are over its
