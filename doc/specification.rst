@@ -620,14 +620,34 @@ testbench's sustained workload.
 Clock tree
 ~~~~~~~~~~
 
-clk enters at the centre of the north edge and hclk on the east edge. Both
-trees are built by the flow's clock-tree step from BUFx12 (LVT) buffers, and
-their wires are estimated at the resistance of M5, since clock nets are routed
-on M4 to M7. The builder's own tree is used. A trunk along the strip, with a
-tap in each pin channel, copies of each clock gate for each channel and
-balancing buffers in front of the subtrees, was built and routed once; it
-lowered the spread of the clk registers but left two pins of a scan-enable
-net over the data slew limit, and is not part of the flow.
+clk enters at the centre of the north edge and hclk on the east edge. The clk
+tree is built in three parts by the flow's clock-tree step
+(flow/clock_trunk.tcl, flow/clock_balance.tcl), all from BUFx12 (LVT)
+buffers, with clock wires estimated at the resistance of M5, since clock nets
+are routed on M4 to M7.
+
+The trunk runs along the strip on its centre line, through the macro row. A
+root buffer stands in the centre pin channel, below the clk pin; it drives
+three spine buffers on the centre line, one in the centre channel and one for
+each half of the row, placed at the channel nearest the mean position of that
+half's channels. Each spine buffer drives a tap buffer in each pin channel of
+its part of the row, eleven channels in all (a tap that would have no load is
+left out). Each register and clock gate of clk is fed by the tap of the
+channel nearest to it along the strip.
+
+Clock gates are copied along the trunk. A gate whose registers lie near
+several channels gets one copy for the registers nearest each channel, with
+the same enable and test enable, at the centre of those registers; a group of
+fewer than four registers joins the nearest larger group. So no gated net
+crosses the strip, and each copy hangs on the tap of its own channel.
+
+Below the taps, the flow's tree builder builds the local trees: one for each
+tap's registers, one below each clock gate and its copies, and the hclk tree.
+The trunk itself is not rebuilt. The subtrees differ in depth (a gate adds its
+own delay, and the centre tap is nearer the root), so each subtree root whose
+registers are on average more than 15 ps (slow corner, placement parasitics)
+earlier than those of the latest root gets a BUFx12 in front of its input for
+each 25 ps of the difference, over at most four rounds.
 
 The 22 SRAM clock pins are taken off the tree before it is built. Each SRAM
 then gets its own BUFx12 at its clock pin, fed by a branch buffer placed
@@ -637,8 +657,8 @@ net, so the long feed to the SRAM loads no net of the tree, and a repeater
 stands every 60 um along it. The lead covers the SRAM's 50 ps hold time at
 10 ps of uncertainty, so its inputs need no hold buffers.
 
-The builder leaves some leaf nets wide, mainly below the region tests' clock
-gates, whose registers lie spread along the strip. Every leaf net with more
+The builder can leave leaf nets wide, mainly below clock gates whose
+registers lie spread out. Every leaf net with more
 than 40 ps of clock slew at the slow corner is split into groups of at most
 40 um, each with a buffer at its centre, and a tree buffer that stands far
 from its loads is moved to their centre. These keep every clock pin within

@@ -2,6 +2,16 @@
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_setup.tcl
 
+# A clock gate is copied for each channel of the trunk that has at least this
+# many of its registers; smaller groups join their nearest neighbour.
+export CLOCK_GATE_GROUP = 4
+
+# Subtree roots below the trunk whose registers are clocked more than 15 ps
+# (slow corner) before the latest root's get a clock buffer in front for each
+# 25 ps of the difference.
+export CLOCK_BALANCE_TOLERANCE = 15
+export CLOCK_BALANCE_STEP = 25
+
 # Each SRAM is clocked at least this many ps (fast corner) before the
 # registers that launch into it, which covers its 50 ps hold at 10 ps of
 # uncertainty from a flop's own clock-to-Q.

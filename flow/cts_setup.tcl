@@ -15,3 +15,5 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "cts: [llength $::macro_clock_pins] macro clock pins held out of the tree"
+
+source [file join [file dirname [info script]] clock_trunk.tcl]

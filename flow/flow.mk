@@ -81,7 +81,7 @@ place: floorplan
 	$(call flow_stage,place,floorplan,$(FLOW_CONFIG) $(addprefix $(FLOW_DIR)/,scan_stitch.tcl place_check.tcl),do-place,3_place.odb)
 
 cts: place
-	$(call flow_stage,cts,place,$(BACKEND_CONFIG) $(addprefix $(FLOW_DIR)/,cts_setup.tcl macro_clock.tcl clock_leaves.tcl port_clock.tcl post_cts.tcl),do-cts,4_cts.odb)
+	$(call flow_stage,cts,place,$(BACKEND_CONFIG) $(addprefix $(FLOW_DIR)/,cts_setup.tcl clock_trunk.tcl clock_balance.tcl macro_clock.tcl clock_leaves.tcl port_clock.tcl post_cts.tcl),do-cts,4_cts.odb)
 	$(call no_unmatched_names,$(FLOW_LOGS)/4_1_cts.log)
 
 # Global route is a stage of its own, so that congestion and timing are

@@ -1,5 +1,6 @@
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] clock_balance.tcl]
 source [file join [file dirname [info script]] macro_clock.tcl]
 source [file join [file dirname [info script]] clock_leaves.tcl]
 source [file join [file dirname [info script]] port_clock.tcl]
