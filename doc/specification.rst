@@ -598,6 +598,13 @@ clk and rst_n stand at the centre of the north edge, the gs pins along the
 rest of it, the rs pins within 30 um of the centre of the south edge, and the
 AHB and scan pins on the east edge. Signal routing uses M2 to M7.
 
+Data slew is repaired to 75 ps against the 100 ps limit, on the global
+routes' parasitics, which leaves a quarter of the limit to the routed wires.
+The timing repair that follows the slew repair at global route can leave a
+net above 75 ps; each such net gets a repeater (BUFx4f, LVT) halfway between
+its driver and its slow pins before detailed routing, and global route is
+judged to pass only with no data pin over 75 ps.
+
 Power grid
 ~~~~~~~~~~
 

@@ -29,46 +29,11 @@ set_propagated_clock [all_clocks]
 set limit $::env(ECO_SLEW_LIMIT)
 set buffer_cell $::env(ECO_BUFFER)
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
-# input pins of signal nets over the limit: a dict from net name to pins
-proc slow_pins {limit} {
-  set found [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] ne "CORE"} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-      set name [$inst getName]/[[$iterm getMTerm] getName]
-      set slew [get_property [sta::find_pin $name] slew_max]
-      if {![string is double -strict $slew] || $slew <= $limit} continue
-      dict lappend found [$net getName] [list $iterm $slew]
-    }
-  }
-  return $found
-}
+source [file join [file dirname [file normalize [info script]]] repeater.tcl]
 
-proc pin_xy {iterm} {
-  lassign [$iterm getAvgXY] ok x y
-  if {!$ok} {
-    lassign [[$iterm getInst] getLocation] x y
-  }
-  return [list $x $y]
-}
-
-proc report_slew {tag pins} {
-  dict for {net entries} $pins {
-    foreach entry $entries {
-      lassign $entry iterm slew
-      puts [format "eco buffer %s: %s/%s on %s at %.1f ps" $tag [[$iterm getInst] getName] \
-        [[$iterm getMTerm] getName] $net $slew]
-    }
-  }
-}
-
-set before [slow_pins $limit]
-report_slew before $before
+set before [repeater_slow_pins $limit]
+repeater_report "eco buffer before" $before
 if {![dict size $before]} {
   puts "eco buffer: no pin over $limit ps, database unchanged"
   write_db $::env(ECO_OUTPUT)
@@ -78,79 +43,7 @@ if {![dict size $before]} {
 remove_fillers
 global_route -start_incremental
 
-set touched [dict create]
-set added {}
-set index 0
-dict for {net_name entries} $before {
-  set net [$block findNet $net_name]
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    }
-  }
-  if {$driver eq ""} {
-    puts "eco buffer: $net_name has no driving cell, left as it is"
-    continue
-  }
-  lassign [pin_xy $driver] dx dy
-  set sx 0
-  set sy 0
-  foreach entry $entries {
-    lassign [pin_xy [lindex $entry 0]] x y
-    set sx [expr {$sx + $x}]
-    set sy [expr {$sy + $y}]
-  }
-  set cx [expr {$sx / [llength $entries]}]
-  set cy [expr {$sy / [llength $entries]}]
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    lassign [pin_xy $iterm] x y
-    if {abs($x - $cx) + abs($y - $cy) < abs($x - $dx) + abs($y - $dy)} {
-      lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-  }
-  set bx [expr {($dx + $cx) / 2.0 / $dbu}]
-  set by [expr {($dy + $cy) / 2.0 / $dbu}]
-  set name eco_slew_buffer_$index
-  incr index
-  puts [format "eco buffer: %s, driver %s at (%.1f, %.1f) um, %d of %d loads, buffer at (%.1f, %.1f) um" \
-    $net_name [[$driver getInst] getName] [expr {$dx / double($dbu)}] [expr {$dy / double($dbu)}] \
-    [llength $loads] [expr {[llength [$net getITerms]] - 1}] $bx $by]
-  # the buffer's and the new net's names get a number appended
-  set inst [sta::sta_to_db_inst [insert_buffer -net $net_name -load_pins [get_pins $loads] \
-    -buffer_cell $buffer_cell -location [list $bx $by] -buffer_name $name -net_name ${name}_net]]
-  if {$inst eq "NULL" || $inst eq ""} {
-    error "eco buffer: no buffer was inserted on $net_name"
-  }
-  lappend added $inst
-  dict set touched $net_name 1
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-      dict set touched [[$iterm getNet] getName] 1
-    }
-  }
-}
-
-# only the new buffers are legalised
-set locked {}
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $added $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-foreach inst $added {
-  lassign [$inst getLocation] x y
-  puts [format "eco buffer: %s placed at (%.2f, %.2f) um" [$inst getName] \
-    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-}
-check_placement
+lassign [repeater_insert $before $buffer_cell eco_slew_buffer "eco buffer"] added touched
 
 proc destroy_wires {net} {
   set wire [$net getWire]
@@ -264,8 +157,8 @@ write_spef $::env(RESULTS_DIR)/6_0_eco.spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco.spef
 }
-set after [slow_pins $limit]
-report_slew after $after
+set after [repeater_slow_pins $limit]
+repeater_report "eco buffer after" $after
 dict for {net_name entries} $before {
   foreach entry $entries {
     set iterm [lindex $entry 0]

@@ -42,18 +42,20 @@ SYNTH_VARIABLES = VERILOG_FILES VERILOG_TOP_PARAMS SYNTH_HDL_FRONTEND SYNTH_ARGS
 # previous stage's stamp differs from its own stamp, or its result is gone.
 # An input edited during the run leaves no stamp, so the stage runs again.
 # $(1) stage, $(2) previous stage, $(3) inputs, $(4) ORFS targets, $(5) result,
-# $(6) ORFS variables whose values count as inputs
+# $(6) ORFS variables whose values count as inputs, $(7) settings that the
+# stage alone gets on the ORFS command line, $(8) a check that must pass
+# before the stamp is written
 stage_hash = { cat $(3) $(if $(2),$(FLOW_STAMPS)/$(2)); echo "$(FLOW_SETTINGS)"; \
-  $(if $(6),$(ORFS) $(addprefix print-,$(6));) } | sha256sum | cut -d' ' -f1
+  $(if $(6),$(ORFS) $(addprefix print-,$(6));) $(if $(7),echo "$(7)";) } | sha256sum | cut -d' ' -f1
 
 define flow_stage
 	@mkdir -p $(FLOW_STAMPS)
-	@hash=$$($(call stage_hash,$(1),$(2),$(3),$(4),$(5),$(6))); \
+	@hash=$$($(call stage_hash,$(1),$(2),$(3),$(4),$(5),$(6),$(7))); \
 	if [ -f $(FLOW_RESULTS)/$(5) ] && [ "$$(cat $(FLOW_STAMPS)/$(1) 2>/dev/null)" = "$$hash" ]; then \
 	  echo "$(1): inputs unchanged, $(5) kept"; \
 	else \
-	  rm -f $(FLOW_STAMPS)/$(1) && $(ORFS) $(4) && \
-	  if [ "$$($(call stage_hash,$(1),$(2),$(3),$(4),$(5),$(6)))" = "$$hash" ]; then echo $$hash > $(FLOW_STAMPS)/$(1); fi; \
+	  rm -f $(FLOW_STAMPS)/$(1) && $(ORFS) $(7) $(4) && $(if $(8),$(8) &&) \
+	  if [ "$$($(call stage_hash,$(1),$(2),$(3),$(4),$(5),$(6),$(7)))" = "$$hash" ]; then echo $$hash > $(FLOW_STAMPS)/$(1); fi; \
 	fi
 endef
 
@@ -85,9 +87,19 @@ cts: place
 	$(call no_unmatched_names,$(FLOW_LOGS)/4_1_cts.log)
 
 # Global route is a stage of its own, so that congestion and timing are
-# judged there before the long detailed route starts.
+# judged there before the long detailed route starts. After its own repairs,
+# each net with an input pin over GRT_SLEW_LIMIT ps of slew (either corner,
+# global-route parasitics; the 100 ps limit less the flow's SLEW_MARGIN, which
+# the routed wires need) gets a repeater of GRT_SLEW_BUFFER
+# (flow/grt_slew.tcl), and the stage's database is then checked afresh
+# (flow/grt_slew_check.tcl). These settings go to global route alone, so that
+# changing them leaves the clock tree standing.
+GRT_SLEW_LIMIT ?= 75
+GRT_SLEW_BUFFER ?= BUFx4f_ASAP7_75t_L
+GRT_SETTINGS = GRT_SLEW_LIMIT=$(GRT_SLEW_LIMIT) GRT_SLEW_BUFFER=$(GRT_SLEW_BUFFER)
+GRT_CHECK = $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/grt_slew_check.tcl RUN_LOG_NAME_STEM=5_1_grt_slew_check GRT_SLEW_LIMIT=$(GRT_SLEW_LIMIT)
 grt: cts
-	$(call flow_stage,grt,cts,$(BACKEND_CONFIG),do-5_1_grt,5_1_grt.odb)
+	$(call flow_stage,grt,cts,$(BACKEND_CONFIG) $(addprefix $(FLOW_DIR)/,grt_slew.tcl grt_slew_check.tcl repeater.tcl),POST_GLOBAL_ROUTE_TCL=$(FLOW_DIR)/grt_slew.tcl do-5_1_grt,5_1_grt.odb,,$(GRT_SETTINGS),$(GRT_CHECK))
 
 route: grt
 	$(call flow_stage,route,grt,$(BACKEND_CONFIG),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route.odb)
@@ -146,7 +158,7 @@ ECO_BUFFER ?= BUFx4f_ASAP7_75t_L
 ECO_ROUTE_ATTEMPTS ?= 4
 ECO_ROUTE_END_ITERATION ?= 1
 ORFS_FIX = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(FIX_VARIANT),$(ORFS))
-fix_hash = { cat $(FLOW_DIR)/hold_fix.tcl $(FLOW_DIR)/eco_buffer.tcl $(PROJECT_DIR)/constraints/flow.sdc $(FLOW_STAMPS)/final; \
+fix_hash = { cat $(addprefix $(FLOW_DIR)/,hold_fix.tcl eco_buffer.tcl repeater.tcl) $(PROJECT_DIR)/constraints/flow.sdc $(FLOW_STAMPS)/final; \
   echo "$(FLOW_SETTINGS) $(FIX_HOLD_MARGIN) $(FIX_SETUP_FLOOR) $(FIX_SLEW_LIMIT) $(ECO_BUFFER) $(ECO_ROUTE_ATTEMPTS) $(ECO_ROUTE_END_ITERATION)"; } | sha256sum | cut -d' ' -f1
 
 fix: final
