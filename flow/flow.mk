@@ -247,14 +247,14 @@ HEADROOM_SIGNOFF ?= $(PROJECT_DIR)/build/signoff/binner
 HEADROOM_ODB ?= $(FIX_RESULTS)/6_final.odb
 
 eco-headroom:
-	@for corner in slow fast; do \
+	@for mode in func shift; do for corner in slow fast; do \
 	  spef=$(HEADROOM_SIGNOFF)/parasitics/$$([ $$corner = slow ] && echo SS || echo FF).spef; \
 	  test -f $$spef || { echo "error: no $$spef, run make signoff first"; exit 1; }; \
-	  HEADROOM_DB=$(HEADROOM_ODB) HEADROOM_SPEF=$$spef HEADROOM_CORNER=$$corner \
-	  HEADROOM_SDC=$(PROJECT_DIR)/constraints/func.sdc \
-	  $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/eco_headroom.tcl RUN_LOG_NAME_STEM=eco_headroom_$$corner \
-	    | grep -E "^(slow|fast) " || exit 1; \
-	done
+	  HEADROOM_DB=$(HEADROOM_ODB) HEADROOM_SPEF=$$spef HEADROOM_CORNER=$$corner HEADROOM_MODE=$$mode \
+	  HEADROOM_SDC=$(PROJECT_DIR)/constraints/$$mode.sdc \
+	  $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/eco_headroom.tcl RUN_LOG_NAME_STEM=eco_headroom_$${mode}_$$corner \
+	    | grep -E "^(func|shift) (slow|fast) " || exit 1; \
+	done; done
 
 LAYOUT_DEF ?= $(FIX_RESULTS)/6_final.def
 

@@ -92,8 +92,17 @@ What the ECO revision needs
     room: 10019.7 um2 of filler in a core of 27538.3 um2, 55.7% used by cells and macros
 
 At 10 ps of hold uncertainty no functional endpoint misses now (two missed
-by 2.5 ps in the second run). The shift mode was not measured at 10 ps; its
-FF hold is 5.4 ps at 5 ps. 206 pins at SS are over the revision's 75 ps.
+by 2.5 ps in the second run). 206 pins at SS are over the revision's 75 ps.
+
+``make eco-headroom`` was later extended to both modes and run again on the same
+database and parasitics (their archived copies); the functional
+lines repeat the figures above, and the shift mode's hold lines are::
+
+    shift slow hold: 23.6 ps at 5 ps uncertainty, 18.6 ps at 10 ps, 0 endpoints below zero at 10 ps
+    shift fast hold: 5.4 ps at 5 ps uncertainty, 0.4 ps at 10 ps, 0 endpoints below zero at 10 ps
+
+So no endpoint of either mode misses at 10 ps, the shift mode at FF by
+0.4 ps.
 
 Not run or not checked
 ----------------------

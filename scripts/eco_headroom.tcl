@@ -1,9 +1,12 @@
 # What the ECO revision starts from: hold at its 10 ps of uncertainty, data
 # slew against its 75 ps, and the free room in the core. One corner a session.
 # Inputs (environment): HEADROOM_DB, HEADROOM_SPEF, HEADROOM_CORNER (slow or
-# fast), HEADROOM_SDC, and the platform's settings.
+# fast), HEADROOM_MODE (func or shift) and HEADROOM_SDC, that mode's
+# constraints, and the platform's settings. Each line starts with the mode
+# and the corner.
 
 set corner $::env(HEADROOM_CORNER)
+set tag "$::env(HEADROOM_MODE) $corner"
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
@@ -24,11 +27,11 @@ foreach pin [sta::endpoints] {
   }
 }
 puts [format "%s hold: %.1f ps at 5 ps uncertainty, %.1f ps at 10 ps, %d endpoints below zero at 10 ps" \
-  $corner $base_hold $eco_hold $misses]
+  $tag $base_hold $eco_hold $misses]
 
 # data slew against the revision's limit
 set_max_transition 75 [current_design]
-puts [format "%s slew: %d pins over 75 ps" $corner [sta::max_slew_violation_count]]
+puts [format "%s slew: %d pins over 75 ps" $tag [sta::max_slew_violation_count]]
 
 # free room in the core
 set block [ord::get_db_block]
@@ -47,4 +50,4 @@ foreach inst [$block getInsts] {
   }
 }
 puts [format "%s room: %.1f um2 of filler in a core of %.1f um2, %.1f%% used by cells and macros" \
-  $corner $fill $core_area [expr {100.0 * $used / $core_area}]]
+  $tag $fill $core_area [expr {100.0 * $used / $core_area}]]
