@@ -274,5 +274,81 @@ no pass clears those marks. The stage fails only on a marker of a net that
 it rebuilt and counts the rest. Whether sign-off's DRC sees anything at
 these places was not checked.
 
-The flow keeps the builder's tree. The stage runs in ``make fix`` and leaves
-a block with no pin over 90 ps unchanged, as on the signed-off block.
+The stage runs in ``make fix`` and leaves a block with no pin over 90 ps
+unchanged, as on the signed-off block.
+
+The trunk with a slew step at global route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slow net was already slow before detailed routing. Read afresh from the
+trunk's global-route database (commit f62af22), with parasitics from its
+global routes, three nets had data pins over 75 ps, the aim of the flow's
+slew repair: the scan-enable net at 80.8 and 81.4 ps, a net into
+``_46325_/C`` at 81.6 ps and a two-load net at 77.8 ps. Global route's slew
+repair runs before its timing repair and the incremental routes that follow
+each repair; which of these moved the nets above its aim was not traced.
+Routed, the scan-enable net read 103.1 ps in the
+flow's extraction, about a quarter more than its global-route figure. The
+same check on the signed-off block's global-route database (builder's tree)
+finds two nets over 75 ps, the worst at 91.9 ps (``place13595/A``), and that
+block's worst routed slew was 89.6 ps, so the ratio from global route to
+extraction differs from net to net.
+
+Global route therefore ends with a slew step (flow/grt_slew.tcl): each net
+with a data pin over 75 ps gets a repeater (BUFx4f, LVT) halfway between its
+driver and its slow pins, the new nets are globally routed incrementally,
+and a check reads the written database afresh and fails the stage on any
+data pin over 75 ps (flow/grt_slew_check.tcl). On the trunk's first
+global-route database the check fails, listing the five pins of the three
+nets (``make``'s exit status 2). Trials on the way, each a run of the global-route
+stage on the trunk's clock-tree database in a scratch variant:
+
+========================================  ==========================================
+Trial at the end of global route          Result
+========================================  ==========================================
+repeaters, incremental route              the router stops on congestion (GRT-0116)
+repeaters, the whole block routed again   no overflow, but the other nets' routes
+                                          change: 43 nets over 75 ps (up to
+                                          111.2 ps), hold at FF -1.7 ps (was +9.3)
+repeaters first, then the stage's own     GRT-0116
+placement and incremental route
+the stage's own ``repair_design`` again   GRT-0116 after 5 buffers on 4 nets
+(75 ps), then its incremental route
+an incremental route changing no net      no congestion (trunk and builder's tree)
+one increment for each repeater           GRT-0116 on the first, a two-load net
+========================================  ==========================================
+
+So any net changed after the stage's last increment made the router stop,
+also with the tool's own repair, while an increment that changed nothing
+found no congestion; splitting a net adds no crossing. The stop is taken for
+the router's own accounting of the resources that a rerouted net releases,
+which OpenROAD's pull request "Grt: Fix the resources updates post-DRT"
+names as wrong, and the slew step routes its nets with ``-allow_congestion``
+and reports the router's warning (GRT-0115). The size of that overflow is
+not reported by the router and was not measured: an incremental route in a
+fresh session never reported congestion, even with 90% of every layer's
+resources taken away, so it cannot serve as a check. Detailed routing
+decides; its result follows below. The insertion also showed that
+``insert_buffer`` crashes in a session whose placer is not set up, and that
+with a single load its new cell's arcs are left out of that session's timing
+graph; the repeater code now sets up the placer first, and the slews are
+judged by the fresh check.
+
+``make grt`` at commit 5385c5b (10 min 51 s on 8 threads, then the check):
+the same five pins, repeaters at (252.94, 52.38), (198.99, 17.82) and
+(177.44, 65.34) um, the router's warning after the increment, and in the
+check no data pin over 75 ps (worst 75.0 ps), setup +21.5 ps at SS and
++254.3 ps at FF, hold +15.1 ps at SS and +9.3 ps at FF (global-route
+parasitics). Detailed routing was started on this database.
+
+``make route`` then took 2 h 56 min on 8 threads (the first hour beside
+other runs) and ended with no violation: 11,643 after the first pass, then
+1,471, 897, 29, 2, 2 and 0, close to the first trunk route's 11,632, 1,506,
+946, 27, 1, 1 and 0. So the router's warning at global route left nothing
+that detailed routing could not clear.
+
+``make final``, ``make fix`` (55 flavour swaps, no repeater) and a full
+``signoff`` run followed on this route: SIGNOFF PASS, with setup +17.0 ps
+and hold +2.5 ps (FF), the worst data slew 90.0 ps and the clk registers'
+extracted spread 143.1 ps at SS against 163.8 ps on the builder's tree
+(runs/signoff_fourth_pass.rst). The flow now builds the trunk.

@@ -22,18 +22,23 @@ clock_tree trunk   cts         +18.3       0.0        +7.0         --          -
 clock_tree trunk   grt         +21.6       0.0        --           0           --         --
 clock_tree trunk   fix         +16.2       0.0        +4.9 (7)     0           --         --
 signoff_third      fix         +28.7       0.0        +5.4 (8)     0           0 (4)      5,345.0
+clock_tree trunk   grt         +21.5       0.0        +9.3 (9)     0 (10)      --         --
+signoff_fourth     fix         +17.0       0.0        +2.5 (9)     0           0 (4)      5,443.7
 =================  ==========  ==========  =========  ===========  ==========  =========  =================
 
 early_signoff_checks records size, structure, crossings and gate-level simulation on
 the clock-tree database. signoff_first is runs/signoff_first_pass.rst, the
 first full ``signoff`` run. signoff_second is runs/signoff_second_pass.rst,
 the run that passed; signoff_third is runs/signoff_third_pass.rst, the same
-block after the extended ``make fix``, whose figures are in runs/signoff.csv.
-The clock_tree trunk rows are the trunk along the strip (runs/clock_tree.rst),
-which was routed and then set aside; the repeater that ``make fix`` puts on
-its slow scan-enable net was placed and globally routed, but detailed
-routing did not finish, so that run has no row. Routed
-rows give signoff's figures from its own extraction.
+block after the extended ``make fix``; its figures were in runs/signoff.csv until the fourth run.
+The clock_tree trunk rows are the trunk along the strip (runs/clock_tree.rst):
+the first three are its first build, which was routed and then set aside;
+the repeater that ``make fix`` put on its slow scan-enable net was placed and
+globally routed, but detailed routing did not finish, so that run has no
+row. The fourth is global route with the slew step, and signoff_fourth is
+runs/signoff_fourth_pass.rst, the trunk's full sign-off run, which passed
+and whose figures are in runs/signoff.csv. Routed rows give signoff's
+figures from its own extraction.
 
 (1) ideal clocks, before the clock tree and hold repair.
 (2) the placer's estimate of overflowed tiles, not a global route.
@@ -45,3 +50,7 @@ break too.
 (6) FF, both modes; the slow corner holds +23.6 ps.
 (7) signoff --only timing; two pins over the 100 ps slew limit (104.8 ps).
 (8) shift mode at FF; the functional mode holds +7.3 ps.
+(9) FF, both modes.
+(10) the stage's full global route; the incremental route of the slew
+step's three repeaters ended with the router's congestion warning, whose
+overflow was not measured (runs/clock_tree.rst).

@@ -101,8 +101,8 @@ lines repeat the figures above, and the shift mode's hold lines are::
     shift slow hold: 23.6 ps at 5 ps uncertainty, 18.6 ps at 10 ps, 0 endpoints below zero at 10 ps
     shift fast hold: 5.4 ps at 5 ps uncertainty, 0.4 ps at 10 ps, 0 endpoints below zero at 10 ps
 
-So no endpoint of either mode misses at 10 ps, the shift mode at FF by
-0.4 ps.
+So no endpoint of either mode misses at 10 ps; the shift mode at FF has
+0.4 ps to spare.
 
 Not run or not checked
 ----------------------

@@ -14,35 +14,35 @@ Registers sit on AHB-Lite on a 500 MHz clock. The block is one flat level,
 
 ## Targets and results
 
-The block is signed off: `signoff` gave SIGNOFF PASS on variant `base_fix`
-(runs/signoff_third_pass.rst, runs/signoff.csv), with the netlist of commit
-b75787d, the routed database of commit c284d23 and `make fix` at commit
-16fdf65. Bench and own-check figures are from the same run and database.
-`make fix` with the repeater step gave the same final database again (the
-.odb byte for byte, the GDS equal in KLayout's layout comparison), since no
-pin of this block is over 90 ps after the swaps.
-Slow is SS, fast FF.
+The block is signed off with the planned clock trunk along the strip:
+`signoff` gave SIGNOFF PASS on variant `base_fix`
+(runs/signoff_fourth_pass.rst, runs/signoff.csv), built at commit 7cc7d59
+from the netlist of commit b75787d (RTL freeze). Bench, own-check and clock
+figures are from the same run and database. The block signed off before it,
+on the tree builder's own tree (runs/signoff_third_pass.rst), is in the
+third column. Slow is SS, fast FF.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured (trunk, fourth run) | Builder's tree, third run |
 | --- | --- | --- | --- |
-| Setup at 1.0 GHz, 5% OCV, 30 ps uncertainty | WNS >= 0 | func: +28.7 ps SS, +177.3 TT, +255.3 FF; shift: +715.4 ps SS | signoff_third_pass |
-| Hold, 5 ps uncertainty | >= 0 | func: +23.6 ps SS, +11.8 TT, +7.3 FF; shift: +23.6 SS, +11.3 TT, +5.4 FF | signoff_third_pass |
-| Max transition | 100 ps | worst 89.6 ps at SS, no pin over | signoff_third_pass |
-| Clock-pin slew at TT | 60 ps | worst 38.6 ps | signoff_third_pass |
-| Port registers around the mean clock arrival | 50 ps | 33.4 ps SS, 28.4 TT, 24.9 FF (clk); 5.3 ps (hclk) | signoff_third_pass |
-| clk insertion and spread (extracted) | | SS 311.5 / 362.6 / 475.3 ps, spread 163.8; FF 180.3 / 214.0 / 275.1 ps, spread 94.8 | `make clock-report`, signoff_third_pass |
-| Hold buffers | <= 8% of cell area | 4.79% (3,515 cells) | `make hold-buffers` |
-| SLVT share of cells | <= 32% | 10.05% | `make vt-share` |
-| Starting utilisation | 52% | 51.9%; 55.7% routed | floorplan check, signoff_third_pass |
-| Signal routing M2 to M7 | no overflow | 0 overflow, no router marker, 238,153 um of wire | signoff_third_pass |
-| Static IR drop | <= 2% per rail | 1.57% VDD, 1.89% VSS | signoff_third_pass |
-| Power on the workload | | 42.6 mW (SRAMs at the specification's figures) | signoff_third_pass |
-| DRC, LVS | no error beyond a stock block's | DRC 0 judged markers on 65 of 324 windows; LVS pins and ports match | signoff_third_pass |
-| Scan | 8 chains, chain 7 on hclk | chains 0 to 5: 635 flops, chain 6: 632, chain 7: 103 hclk flops; a pattern through all 4,545 on the final netlist | `make scan-shift` |
-| Primitives accepted per cycle, workload | >= 0.8 | 0.903 (sorted 1.000) | bench `workload`, `sorted` |
-| Beats sent per cycle, workload | >= 0.8 | 0.946 (sorted 0.988) | bench `workload`, `sorted` |
-| Rescan latency, grant to beat | <= 8 cycles | 7, and 8 after a stall | bench `workload`, `stall` |
-| Size (estimate) | about 50,000 cells | 32,840 at synthesis, 41,311 routed without taps and fill | trial_synthesis, signoff_third_pass |
+| Setup at 1.0 GHz, 5% OCV, 30 ps uncertainty | WNS >= 0 | func: +17.0 ps SS, +176.1 TT, +250.1 FF; shift: +719.3 ps SS | +28.7 SS; shift +715.4 |
+| Hold, 5 ps uncertainty | >= 0 | +20.4 ps SS, +12.8 TT, +2.5 FF, both modes | +23.6 SS, +7.3 FF (func), +5.4 FF (shift) |
+| Max transition | 100 ps | worst 90.0 ps at SS, no pin over | 89.6 ps |
+| Clock-pin slew at TT | 60 ps | worst 42.0 ps | 38.6 ps |
+| Port registers around the mean clock arrival | 50 ps | 28.5 ps SS, 26.3 TT, 24.9 FF (clk); 5.3 ps (hclk) | 33.4 ps SS (clk) |
+| clk insertion and spread (extracted) | | SS 387.0 / 415.5 / 530.1 ps, spread 143.1; FF 223.9 / 247.3 / 325.3 ps, spread 101.4 | spread 163.8 SS, 94.8 FF |
+| SRAM input hold at 10 ps of uncertainty (the ECO revision's) | >= 0 | MISS: -2.5 ps at FF (u_setup_store.u_sram_0_1); +61.6 ps at SS | +6.6 ps at FF |
+| Hold buffers | <= 8% of cell area | 3.93% (2,932 cells) | 4.79% |
+| SLVT share of cells | <= 32% | 10.08% | 10.05% |
+| Starting utilisation | 52% | 51.9%; 56.0% routed | 55.7% routed |
+| Signal routing M2 to M7 | no overflow | 0 overflow in global route's full route (the slew step's incremental route ended with the router's congestion warning, overflow not measured); no router marker; 237,151 um of wire | 0 overflow, 238,153 um |
+| Static IR drop | <= 2% per rail | 1.83% on the worse rail (12.8 mV) | 1.89% |
+| Power on the workload | | 44.9 mW (SRAMs at the specification's figures; clock 9.3 mW) | 42.6 mW (clock 7.1 mW) |
+| DRC, LVS | no error beyond a stock block's | DRC 0 judged markers on 65 of 324 windows; LVS pins and ports match | the same |
+| Scan | 8 chains, chain 7 on hclk | chains 0 to 5: 635 flops, chain 6: 632, chain 7: 103 hclk flops; a pattern through all 4,545 on the final netlist | the same |
+| Primitives accepted per cycle, workload | >= 0.8 | 0.903 (sorted 1.000) | the same (RTL) |
+| Beats sent per cycle, workload | >= 0.8 | 0.946 (sorted 0.988) | the same |
+| Rescan latency, grant to beat | <= 8 cycles | 7, and 8 after a stall | the same |
+| Size (estimate) | about 50,000 cells | 32,840 at synthesis, 41,417 routed without taps and fill | 41,311 routed |
 
 ## Status
 
@@ -51,41 +51,42 @@ needs a reason from a report, a review or a failing test), its specification
 and interface, the reference model and the self-checking testbench (all
 eleven runs pass, coverage above 90% of lines and branches, mutants within
 the bars), the constraints of both modes, the flow to GDS on the designed
-floorplan with scan chains stitched, and a full `signoff` run in both modes
-with `--record` that passes every check. signoff/pending has no row. The
-project's own checks pass: scan shift through every chain of the final
-netlist, the four-state reset check, hold buffers, SLVT share, the floorplan
-check and the clock report. `make views` writes the hand-off views (GDS, LEF,
-Liberty at the slow and fast corners, netlist, SPEF and each mode's SDC).
-`.ci/run` passed from a clean clone of commit e845b97 with an empty HOME in
-22.5 minutes.
+floorplan with scan chains stitched and the planned clock trunk along the
+strip, and a full `signoff` run in both modes with `--record` that passes
+every check. The project's own checks pass on that block (scan shift through
+every chain of the final netlist, the four-state reset check, hold buffers,
+SLVT share, the floorplan check, the slew check after global route) except
+one item of the clock report, which stands in signoff/pending: SRAM input
+hold at 10 ps of uncertainty. `make views` writes the hand-off views (GDS,
+LEF, Liberty at the slow and fast corners, netlist, SPEF and each mode's
+SDC); they were last written for the builder's-tree block and not again for
+the trunk. `.ci/run` passed from a clean clone of commit 5385c5b with an
+empty HOME in 28.3 minutes, beside a detailed route.
 
 Open:
 
-- The planned trunk along the strip is not in the flow. It was built and
-  routed (commit f62af22, runs/clock_tree.rst): it cut the spread of the
-  clk registers at the clock-tree stage from 162.9 to 99.1 ps at SS, and its
-  routed block met setup, hold and every clock limit in sign-off's timing,
-  but two pins of one scan-enable net stayed over the 100 ps slew limit
-  (104.8 ps at SS), which a flavour swap cannot mend. Commit 2f76411 went
-  back to the builder's tree, whose clk registers spread over 164 ps at SS.
-  `make fix` now has a step that buffers such a net on the routed database
-  with incremental routing (flow/eco_buffer.tcl). On the trunk it placed the
-  buffer and rebuilt the two nets, but detailed routing did not finish: the
-  router's own check marks about 900 places of the untouched wiring, which
-  no pass clears; one run stopped at two pins without access point, and the
-  next, with the retry for such a stop, left two shorts on the new buffer's
-  net, so the stage failed (runs/clock_tree.rst).
-- Hold at FF has 5.4 ps to spare in the shift mode and 7.3 ps in the
-  functional mode. At the ECO revision's 10 ps of uncertainty no functional
-  endpoint misses (shift not measured there), and 206 pins are over its
-  75 ps slew limit at SS (runs/signoff_third_pass.rst).
-- DRC is judged on 65 of the die's 324 windows, as `signoff` draws them. Its
-  unjudged markers rose with the denser M8 and M9 straps (rule V7.M8.AUX.2,
-  8,785 to 34,224).
+- SRAM input hold at the ECO revision's 10 ps of uncertainty: -2.5 ps at FF
+  on the inputs of `u_setup_store.u_sram_0_1`, whose clock feed hangs on
+  the west spine while the registers that write it hang on the centre tap.
+  `make fix` closed hold at 5 ps there by swapping that SRAM's clock buffers
+  and 35 launching registers. At 10 ps, 5 functional endpoints miss at FF,
+  the worst by 2.5 ps, and 202 pins are over the revision's 75 ps at SS
+  (`make eco-headroom`, runs/signoff_fourth_pass.rst).
+- Global route: the stage's full route has no overflow, but the incremental
+  route of the slew step's three repeaters ends with the router's congestion
+  warning (GRT-0115). It is taken for the router's accounting of released
+  resources (runs/clock_tree.rst); the overflow, if any, was not measured,
+  and detailed routing ended with no marker.
+- DRC is judged on 65 of the die's 324 windows, as `signoff` draws them.
 - `make repair`, a repair stage after routing, made timing worse in its one
   run (runs/route_repair.rst) and is not used. `make fix` closes the last
   hold misses by flavour swaps instead.
+- The repeater step of `make fix` (flow/eco_buffer.tcl) is a no-op on the
+  signed-off block; on the first trunk route its detailed routing did not
+  finish (runs/clock_tree.rst).
+- flow/clock_balance.tcl and flow/macro_clock.tcl share a block of the
+  same shape (the driver lookup); it stays, since editing either reruns the
+  flow from the clock tree.
 - The ECO revision has not been started.
 
 The block is one level, so flat timing across a hierarchy does not apply.
@@ -111,7 +112,7 @@ signed off.
 | `make ci` | the test that CI runs: lock, design, bench, coverage and mutants in `signoff`, the four-state check, the flow through global placement, `signoff --early` on the placed database, the floorplan check and the scan shift, with the project's own checks also run on their bad inputs |
 | `make bench` | the testbench on the RTL under `signoff` |
 | `make synth`, `make floorplan`, `make place` | the flow stages, each rerun only when its inputs' content changes |
-| `make cts`, `make grt`, `make route`, `make final` | clock tree, global route, detailed route and GDS |
+| `make cts`, `make grt`, `make route`, `make final` | clock tree (the trunk along the strip), global route, detailed route and GDS; global route ends with a repeater on each net with a data pin over 75 ps and fails if the written database, read afresh, still has one |
 | `make fix` | the last hold and slew misses of the routed block, closed by threshold-voltage swaps that move no wire (path buffers, an SRAM's clock feed, launching registers, drivers of slow pins); then a repeater, with incremental routing, on each net with a pin still over 90 ps (none on the signed-off block); then the final database and GDS in variant `base_fix`, which sign-off reads |
 | `make views` | the hand-off views in build/flow/views/base: GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and each mode's SDC |
 | `make repair` | hold, setup, slew and port-skew repair against the routed block's extracted wires, then routing, fill and GDS again in variant `base_repair`; its first run made timing worse, and sign-off does not read it |
