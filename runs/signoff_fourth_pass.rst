@@ -114,6 +114,7 @@ builder's tree had none) and 202 pins over 75 ps at SS (206 there), with
 Not run or not checked
 ----------------------
 
-DRC ran on 65 of 324 windows. ``make views`` was not run on this block.
+DRC ran on 65 of 324 windows. ``make views`` ran on this block and wrote
+every view; the views themselves were not read back.
 The overflow after the global-route slew step's incremental route was not
 measured (runs/clock_tree.rst).
