@@ -59,8 +59,10 @@ SLVT share, the floorplan check, the slew check after global route) except
 one item of the clock report, which stands in signoff/pending: SRAM input
 hold at 10 ps of uncertainty. `make views` writes the hand-off views (GDS,
 LEF, Liberty at the slow and fast corners, netlist, SPEF and each mode's
-SDC); it ran on the trunk's signed-off block. `.ci/run` passed from a clean clone of commit 5385c5b with an
-empty HOME in 28.3 minutes, beside a detailed route.
+SDC); it ran on the trunk's signed-off block. `.ci/run` passed from a clean clone of commit 7cc7d59 with an
+empty HOME in 24.7 minutes, beside other runs; the later commits change only
+the README, runs/ and signoff/pending, which `signoff --only lock` read
+without error.
 
 Open:
 
