@@ -25,7 +25,7 @@ def read_headroom(path):
     with open(path) as lines:
         for line in lines:
             line = line.strip()
-            if not line:
+            if not line or line.startswith("#"):
                 continue
             for kind, pattern in PATTERNS.items():
                 match = pattern.match(line)

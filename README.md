@@ -28,7 +28,7 @@ stand in signoff/pending) and own checks. Slow is SS, fast FF.
 | --- | --- | --- | --- | --- |
 | Setup at 1.0 GHz, 5% OCV, 30 ps uncertainty | WNS >= 0 | func: +17.0 ps SS, +176.1 TT, +250.1 FF; shift: +719.3 ps SS | +28.7 SS; shift +715.4 | func: +16.0 ps SS, +176.3 TT, +250.1 FF; shift: +718.7 ps SS |
 | Hold, 5 ps uncertainty | >= 0 | +20.4 ps SS, +12.8 TT, +2.5 FF, both modes | +23.6 SS, +7.3 FF (func), +5.4 FF (shift) | at 10 ps: +15.4 ps SS, +7.2 TT, +2.9 FF, both modes |
-| Max transition | 100 ps | worst 90.0 ps at SS, no pin over | 89.6 ps | 75 ps on data nets: worst data input pin 70.9 ps SS, none over; OPEN: 5 trunk buffer inputs (frozen tree) up to 86.6 ps held to 75 ps (signoff/pending) |
+| Max transition | 100 ps | worst 90.0 ps at SS, no pin over | 89.6 ps | 75 ps on data nets: worst data input pin 70.9 ps SS, none over; OPEN (`tool:` row): signoff's timer holds 5 trunk buffer inputs (frozen tree) up to 86.6 ps to the data-path 75 ps; `make data-slew` stands in (signoff/pending) |
 | Clock-pin slew at TT | 60 ps | worst 42.0 ps | 38.6 ps | tree frozen, as the base |
 | Port registers around the mean clock arrival | 50 ps | 28.5 ps SS, 26.3 TT, 24.9 FF (clk); 5.3 ps (hclk) | 33.4 ps SS (clk) | passed (signoff timing checks) |
 | clk insertion and spread (extracted) | | SS 387.0 / 415.5 / 530.1 ps, spread 143.1; FF 223.9 / 247.3 / 325.3 ps, spread 101.4 | spread 163.8 SS, 94.8 FF | tree frozen; macro lead 15.6 ps at FF |
@@ -77,9 +77,12 @@ Open:
   0.69% of 41,417), holds +2.9 ps at FF at 10 ps of uncertainty (the base
   -2.5 ps), has setup +16.0 ps at SS and no data pin over 75 ps, and passed
   25 checks of `signoff` (LVS, frozen, goals and slack among them). It
-  failed three, which stand in signoff/pending: electrical (the timer holds
-  the frozen clock trunk's five buffer inputs, up to 86.6 ps at SS, to the
-  75 ps that the constraints set on data paths only), and routing and DRC
+  failed three, which stand in signoff/pending: electrical, a row marked
+  `tool:` (signoff's timer applies the 75 ps that the constraints set on
+  data paths only to the propagated clock network too, so it holds the
+  frozen clock trunk's five buffer inputs, up to 86.6 ps at SS, to it; the
+  project's own `make data-slew` stands in for the data nets and found none
+  over 75 ps on that run's database), and routing and DRC
   (33 and 17 corner-spacing markers between the nets that the ECO routed and
   the held ones). Its own checks all passed (hold buffers 3.97%, SRAM
   input hold at 10 ps +3.6 ps at FF); the before-and-after table is
@@ -138,7 +141,8 @@ signed off.
 | `make eco-frozen`, `make eco-frozen-bad` | the ECO revision's macro positions and supply wiring below M8 against the base's, and the same check on a moved macro and a cut strap, which it must reject |
 | `make eco-headroom LEVEL=...` | setup, hold at 10 ps, slew against 75 ps and free room on one revision's final database (`binner` or `binner_eco`) with its sign-off run's parasitics |
 | `make eco-compare` | the ECO's before-and-after table from both revisions' `eco-headroom` and hold-buffer figures, in build/checks/eco_compare.rst |
-| `make own-checks LEVEL=...` | the project's own checks on one revision's final database: scan shift through every chain, the four-state reset check, the clock report on that revision's sign-off parasitics, hold buffers, SLVT share and the floorplan check, and for the base global route's overflow, for the ECO revision its frozen macros and supply wiring; logs in build/checks/LEVEL |
+| `make own-checks LEVEL=...` | the project's own checks on one revision's final database: scan shift through every chain, the four-state reset check, the clock report on that revision's sign-off parasitics, hold buffers, SLVT share and the floorplan check, and for the base global route's overflow, for the ECO revision its frozen macros and supply wiring and `make data-slew`; logs in build/checks/LEVEL |
+| `make data-slew` | the ECO revision's data nets against 75 ps in both modes at SS and FF, on its final database with its sign-off run's parasitics (scripts/data_slew.py); it stands in for signoff's slew items of the revision, whose timer also holds the frozen trunk to that limit; `make data-slew-bad` (in `make ci`) shows it failing on the base's figures |
 | `make signoff` | both revisions: the base's `signoff` run on `base_fix` and its own checks, then `make eco`, the ECO revision's `signoff` run (signoff/binner_eco.toml) and its own checks; fails at the end if any of them failed |
 
 The build goes to `build/`, which is never committed. CI runs `.ci/run`,
