@@ -27,14 +27,15 @@ ECO_ROUTER_ATTEMPTS ?= 3
 ECO_ROUTER_END_ITERATION ?= 5
 # slew after the route, mended by flavour swaps (eco/polish.tcl)
 ECO_POLISH_SLEW ?= 72
-# route rounds for nets that meet held wiring corner to corner (eco/spacing.py);
-# none by default, since two rounds raised the close pairs from 145 to 227
-# and left a register-driven net at 78.4 ps (runs/eco.rst, fourth run)
-ECO_SPACING_ROUNDS ?= 0
-ECO_SETTINGS = $(ECO_SLEW_TARGET) $(ECO_HOLD_TARGET) $(ECO_SETUP_FLOOR) $(ECO_SLEW_BUFFER) $(ECO_HOLD_BUFFER) $(ECO_HOLD_BUFFER_DELAY) $(ECO_ROUTER_ATTEMPTS) $(ECO_ROUTER_END_ITERATION) $(ECO_POLISH_SLEW) $(ECO_SPACING_ROUNDS)
+# route rounds for the routed nets that the router's checker finds closer to
+# held wiring corner to corner than the rules allow (eco/corners.tcl), and
+# the checker's grid (um)
+ECO_CORNER_ROUNDS ?= 8
+ECO_CHECK_GCELL ?= 1.87
+ECO_SETTINGS = $(ECO_SLEW_TARGET) $(ECO_HOLD_TARGET) $(ECO_SETUP_FLOOR) $(ECO_SLEW_BUFFER) $(ECO_HOLD_BUFFER) $(ECO_HOLD_BUFFER_DELAY) $(ECO_ROUTER_ATTEMPTS) $(ECO_ROUTER_END_ITERATION) $(ECO_POLISH_SLEW) $(ECO_CORNER_ROUNDS) $(ECO_CHECK_GCELL)
 
 ORFS_ECO = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(ECO_VARIANT),$(ORFS))
-eco_hash = { cat $(addprefix $(ECO_DIR)/,eco.tcl sizing.tcl special.py route.tcl finish.tcl polish.tcl spacing.py) $(FLOW_DIR)/repeater.tcl $(ECO_SDC_FILES) $(ECO_SPEF) $(FLOW_STAMPS)/fix; \
+eco_hash = { cat $(addprefix $(ECO_DIR)/,eco.tcl sizing.tcl special.py route.tcl finish.tcl polish.tcl corners.tcl) $(FLOW_DIR)/repeater.tcl $(ECO_SDC_FILES) $(ECO_SPEF) $(FLOW_STAMPS)/fix; \
   echo "$(FLOW_SETTINGS) $(ECO_SETTINGS)"; } | sha256sum | cut -d' ' -f1
 
 .PHONY: eco eco-frozen eco-frozen-bad
@@ -51,8 +52,8 @@ eco_spef_check = python3 -c 'import hashlib, json, sys; \
 # other net's wiring held as special wiring (eco/special.py, eco/route.tcl),
 # then fill, supply connections and checks (eco/finish.tcl), flavour swaps
 # for the slew that the route left (eco/polish.tcl), route rounds for the
-# nets that meet held wiring corner to corner (eco/spacing.py), and the
-# flow's own report and GDS steps.
+# routed nets that meet held wiring corner to corner, with the held nets
+# that they meet (eco/corners.tcl), and the flow's own report and GDS steps.
 eco_step = $(ORFS_ECO) run RUN_SCRIPT=$(ECO_DIR)/$(1).tcl RUN_LOG_NAME_STEM=7_eco_$(1) $(2)
 
 # One route round on the database $(1).odb (with its DEF), whose nets
@@ -110,18 +111,18 @@ eco: fix
 	      ECO_SLEW_LIMIT=75 ECO_FILLED=$(ECO_RESULTS)/7_eco_polish_filled.odb) && \
 	    $(call eco_polish,7_eco_polish_filled,0,7_eco_polish_last); \
 	  fi && \
-	  for round in $$(seq $(ECO_SPACING_ROUNDS)); do \
+	  for round in $$(seq $$(($(ECO_CORNER_ROUNDS) + 1))); do \
 	    cat $(ECO_RESULTS)/*_router_nets.txt | sort -u > $(ECO_RESULTS)/7_eco_router_all.txt && \
-	    openroad -python -exit $(ECO_DIR)/spacing.py $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/7_eco_router_all.txt \
-	      $(ECO_RESULTS)/7_eco_spacing$${round}_nets.txt $(ECO_RESULTS)/7_eco_spacing$${round}.odb \
-	      --def $(ECO_RESULTS)/7_eco_spacing$${round}.def > $(ECO_RESULTS)/7_eco_spacing$${round}.log || exit 1; \
-	    tail -1 $(ECO_RESULTS)/7_eco_spacing$${round}.log; \
-	    test -s $(ECO_RESULTS)/7_eco_spacing$${round}_nets.txt || break; \
-	    echo "eco: spacing round $$round routes the close pairs' nets again"; \
-	    $(call eco_route_round,7_eco_spacing$${round},7_eco_spacing$${round}_nets.txt,7_eco_spacing$${round}_released) && \
-	    $(call eco_step,finish,ECO_RELEASED=$(ECO_RESULTS)/7_eco_spacing$${round}_released.odb ECO_SDC=$(ECO_SDC) \
-	      ECO_SLEW_LIMIT=75 ECO_FILLED=$(ECO_RESULTS)/7_eco_spacing$${round}_filled.odb) && \
-	    $(call eco_polish,7_eco_spacing$${round}_filled,0,7_eco_spacing$${round}_last) || exit 1; \
+	    $(call eco_step,corners,ECO_CORNERS_DB=$(ECO_RESULTS)/6_1_fill.odb ECO_CORNERS_ROUTED=$(ECO_RESULTS)/7_eco_router_all.txt \
+	      ECO_CHECK_GCELL=$(ECO_CHECK_GCELL) ECO_CORNERS_NETS=$(ECO_RESULTS)/7_eco_corners$${round}_nets.txt \
+	      ECO_CORNERS_OUT=$(ECO_RESULTS)/7_eco_corners$${round}.odb ECO_CORNERS_DEF=$(ECO_RESULTS)/7_eco_corners$${round}.def) || exit 1; \
+	    test -s $(ECO_RESULTS)/7_eco_corners$${round}_nets.txt || break; \
+	    if [ $$round -gt $(ECO_CORNER_ROUNDS) ]; then echo "eco: corner-spacing violations are left after $(ECO_CORNER_ROUNDS) rounds"; break; fi; \
+	    echo "eco: corner round $$round routes the nets of the corner-spacing violations again"; \
+	    $(call eco_route_round,7_eco_corners$${round},7_eco_corners$${round}_nets.txt,7_eco_corners$${round}_released) && \
+	    $(call eco_step,finish,ECO_RELEASED=$(ECO_RESULTS)/7_eco_corners$${round}_released.odb ECO_SDC=$(ECO_SDC) \
+	      ECO_SLEW_LIMIT=75 ECO_FILLED=$(ECO_RESULTS)/7_eco_corners$${round}_filled.odb) && \
+	    $(call eco_polish,7_eco_corners$${round}_filled,0,7_eco_corners$${round}_last) || exit 1; \
 	  done && \
 	  test -f $(ECO_RESULTS)/6_1_fill.odb && \
 	  $(ORFS_ECO) do-6_final.sdc do-6_report do-gds && \
