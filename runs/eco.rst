@@ -145,7 +145,8 @@ What stays open (signoff/pending):
   paths to 75 ps (``set_max_transition 75 -data_path``), but with propagated
   clocks the timer applies that limit to the trunk buffers' inputs as well;
   a ``-clock_path`` limit of 100 ps did not change that (an OpenROAD
-  session on this database, not committed).
+  session on this database, not committed). It is now a ``tool:`` row
+  (section "Slew on the frozen trunk").
 - routing and drc: 33 corner-spacing markers (17 on M2, 16 on M3) and 17
   corner-to-corner spacing markers of the deck (M2.S.6, M3.S.6), between
   nets that the ECO's router routed and held nets: the router keeps routed
@@ -153,6 +154,29 @@ What stays open (signoff/pending):
   reported no violation.
 
 The layout of the third run's database is runs/eco_route.png.
+
+Slew on the frozen trunk
+------------------------
+
+The revision's constraints set 75 ps on data paths only
+(``set_max_transition 75 -data_path [all_clocks]``), and the base's 100 ps
+stays on the design. signoff's timer, OpenSTA in OpenROAD, applies a
+``-clock_path`` limit only to an ideal clock, and with propagated clocks it
+holds the clock network's pins to the ``-data_path`` limit. An OpenROAD
+session on the base's signed-off database, with its sign-off extraction at
+SS and the base's constraints, showed it (not committed): a
+``-clock_path`` limit of 30 ps flagged no pin at all, and a ``-data_path``
+limit of 30 ps flagged the trunk buffers' inputs (clock_spine_west/A
+86.6 ps and the four below) and 20 register clock pins among 63,947 pins.
+No form of the constraint gives the trunk the 100 ps that the frozen tree
+keeps and the data nets 75 ps, so the item stands in signoff/pending as a
+``tool:`` row, and ``make data-slew`` (scripts/data_slew.py) stands in for
+the data nets: it reads ``make eco-headroom`` of the revision, counts the
+input pins of the data nets (signal nets, not clock nets) over 75 ps in
+both modes at SS and FF, and fails on any, or on a missing figure;
+``make data-slew-bad`` shows it failing on the base's own figures (147 data
+input pins over 75 ps at SS). On the third run's database it passed: no
+data input pin over 75 ps, the worst 70.9 ps at SS and 64.9 ps at FF.
 
 Fourth run
 ----------
