@@ -126,10 +126,11 @@ covers.
        10 ps of hold uncertainty, the long buses are buffered for 75 ps, hold
        repair keeps a margin within the 8% hold-buffer budget, and room is
        left for ECO buffers near the critical logic.
-     - run record eco, third ECO run (commit e9973b5): 284 cells changed
-       (84 added, 189 resized, 11 moved), 0.69% of 41,417, against the 3%;
-       hold +2.9 ps at FF at 10 ps and no data pin over 75 ps; its
-       sign-off is open on three items (trunk slew, corner spacing)
+     - run record eco, fifth ECO run (commit 4a3ef55): 285 cells changed
+       (84 added, 190 resized, 11 moved), 0.69% of 41,417, against the 3%;
+       hold +2.9 ps at FF at 10 ps and no data pin over 75 ps
+       (``make data-slew``); its sign-off is open on three items (trunk
+       slew, a tool: row; 6 routing and 3 DRC corner-spacing markers)
    * - R11
      - A stage budget of 840 ps assumes 50 ps clock-to-q and no clock
        derate. With the scan flop at SS (about 100 ps) and 5% of a 300 ps

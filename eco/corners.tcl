@@ -1,7 +1,7 @@
 # Finds the corner-spacing violations that the ECO's routed nets make with
 # held wiring, for another route round. The router holds its nets off the
-# held special wiring but not to corner spacing, since it computes no
-# polygon corners for fixed shapes; the router's own checker sees them once
+# held special wiring but not to corner spacing, which its checker does not
+# measure against special wiring; the router's own checker sees them once
 # every net is regular wiring again, as here. The next round routes both
 # nets of each such violation, so that the router sees the two together.
 #

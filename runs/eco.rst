@@ -77,7 +77,8 @@ read none; the cause of that difference was not found.
 Runs
 ----
 
-Three ECO runs were made on the base's database:
+Five ECO runs were made on the base's database; the fourth and fifth have
+sections of their own below, and the fifth is the revision's best result:
 
 1. In the clean rebuild at commit 0c07ddd (runs/clean_rebuild.rst): SIGNOFF
    FAIL on routing, DRC, LVS and slew, from patches dropped before the
@@ -91,6 +92,10 @@ Three ECO runs were made on the base's database:
    electrical, routing and drc; 25 checks passed, LVS, frozen, goals and
    slack among them. The recorded figures were not kept, since the run did
    not pass.
+4. At commit 68f6fb7, with box-level spacing rounds (section "Fourth run").
+5. At commit 4a3ef55, with the corner rounds (section "Fifth run"): SIGNOFF
+   OPEN, 6 routing and 3 DRC corner-spacing markers and the trunk's slew
+   left, each in signoff/pending.
 
 Result of the third run
 -----------------------
@@ -145,7 +150,7 @@ What stays open (signoff/pending):
   paths to 75 ps (``set_max_transition 75 -data_path``), but with propagated
   clocks the timer applies that limit to the trunk buffers' inputs as well;
   a ``-clock_path`` limit of 100 ps did not change that (an OpenROAD
-  session on this database, not committed). It is now a ``tool:`` row
+  run on this database, not committed). It is now a ``tool:`` row
   (section "Slew on the frozen trunk").
 - routing and drc: 33 corner-spacing markers (17 on M2, 16 on M3) and 17
   corner-to-corner spacing markers of the deck (M2.S.6, M3.S.6), between
@@ -153,7 +158,7 @@ What stays open (signoff/pending):
   nets off the held special wiring but not to its corner spacing, and it
   reported no violation.
 
-The layout of the third run's database is runs/eco_route.png.
+The layout picture runs/eco_route.png is now the fifth run's.
 
 Slew on the frozen trunk
 ------------------------
@@ -163,7 +168,7 @@ The revision's constraints set 75 ps on data paths only
 stays on the design. signoff's timer, OpenSTA in OpenROAD, applies a
 ``-clock_path`` limit only to an ideal clock, and with propagated clocks it
 holds the clock network's pins to the ``-data_path`` limit. An OpenROAD
-session on the base's signed-off database, with its sign-off extraction at
+run on the base's signed-off database, with its sign-off extraction at
 SS and the base's constraints, showed it (not committed): a
 ``-clock_path`` limit of 30 ps flagged no pin at all, and a ``-data_path``
 limit of 30 ps flagged the trunk buffers' inputs (clock_spine_west/A
@@ -200,7 +205,93 @@ resize. Its ``signoff run signoff/binner_eco.toml`` (without --record)
 confirmed it: 85 corner-spacing markers (28 on M2, 57 on M3) against the
 third run's 33, 46 corner-to-corner markers of the deck (16 M2.S.6, 30
 M3.S.6) against 17, and 8 pins over 75 ps at SS against 5; 25 checks
-passed. The spacing rounds do not converge as written; the third run stays
-the revision's best result, and ``make eco`` runs no spacing round by
-default (ECO_SPACING_ROUNDS = 0): it then runs the third run's steps,
-which this commit has not rerun.
+passed. The spacing rounds do not converge as written; they were set to none and
+then replaced by the corner rounds of the fifth run, the revision's best
+result (below).
+
+Corner spacing: the corner rounds
+---------------------------------
+
+The router holds its nets off the held special wiring but does not hold them
+to its corner spacing: its checker does not measure corner spacing against
+special wiring. ``drt::check_drc`` on the third run's routed scratch database (held
+nets special) found no marker in a window where the same check on its
+released database (every net regular) found five. Three ways to let the
+router see the held corners were tried on copies of the third run's
+databases (none committed as a stage):
+
+1. Held nets within 1 um of a routed net's pins kept as regular wiring
+   without route guides, so that the router could not rip them up (21,448
+   of them): its first pass took 22 minutes and left 2,367 violations,
+   shorts and spacing among them, since a net without guides is rerouted
+   badly once it is touched; stopped.
+2. An obstruction over each of the 31 violations that the checker named,
+   with only the routed net of each routed again: the obstructions met the
+   routed nets' own pin access (shorts and end-of-line keep-out with an
+   obstruction), and three route attempts left 5 to 6 violations; stopped.
+3. The same held nets as in 1 within 0.5 um of the 58 nets of a corner
+   round, kept regular with global route's guides (10,905 of them): 620
+   violations at 30% of the first pass; stopped.
+
+What stands is eco/corners.tcl: after the polish, the router's checker runs
+on the whole released database, where every net is regular wiring again, on
+a 1.87 um grid (about a minute at 8 threads); each corner-spacing violation
+that names a net the ECO's router routed sends both of its nets to the next
+route round, so that the router sees the two together, and the round's
+finish and polish follow, up to ``ECO_CORNER_ROUNDS`` (8) rounds, with one
+check after the last. In the fifth run the checker's count on the ECO's
+routed nets went, check by check::
+
+    33 19 11 11 13 11 13 14 6
+
+(63, 34, 17, 19, 22, 18, 21 and 23 nets routed again in rounds 1 to 8).
+Most violations of a round are new pairs between a net routed again and
+another held net, not the old pair: after the third round the rounds
+trade violations rather than remove them, and a further attempt needs a
+different way for the router to see held corners. The checker also names
+3 violations between nets that the ECO did not route, on the base's
+wiring, which the base's own sign-off passed; they are counted, not routed
+again. Each round took about 7 minutes at 8 threads.
+
+Fifth run
+---------
+
+At commit 4a3ef55, ``make -o fix eco`` in its own checkout on a copy of the
+clean rebuild's base database and of the base's ``signoff --only timing``
+run on it (as the third run): 6,312 s at 8 threads. The edits, the first
+route round (two attempts), the polish and its widening round gave the
+third run's lines; the eight corner rounds followed (section "Corner
+spacing: the corner rounds"), each with its finish and polish, which swapped
+one driver in round 5 and left no net over 72 ps and no hold endpoint below
+zero, with setup 16.7 ps at the flow's own extraction.
+
+Its ``signoff run signoff/binner_eco.toml`` (604 s): 25 checks passed, LVS,
+frozen, goals and slack among them; electrical, routing and drc are open
+(signoff/pending), and record failed for want of a row, since no run of
+the revision had recorded one. Signoff's figures::
+
+    cells_added 84, cells_resized 190, cells_moved 11, cells_removed 0, nets_rerouted 362
+    eco_changed_pct 0.688 (goal at most 3)
+    setup +16.7 ps SS func, hold +2.9 ps FF at 10 ps, both modes
+    routing: 6 corner-spacing markers, all on M3 (33 in the third run)
+    drc: 3 M3.S.6 markers on the 65 windows drawn (17 in the third run)
+    electrical: the same 5 trunk pins over 75 ps at SS (the tool: row)
+
+84 + 190 + 11 = 285 changed cells, 0.69% of the base's 41,417 cells
+without macros, taps, fill and decap. The corner rounds moved no cell; the
+one more resized cell is round 5's flavour swap. The layout of this run's
+database is runs/eco_route.png.
+
+``make own-checks LEVEL=binner_eco`` on its database passed every check
+(1,535 s, most of it the floorplan check's own placement run): scan shift
+through all 4,545 flops of the 8 chains of its netlist, the four-state reset
+check, the clock report at 10 ps (SRAM input hold +61.6 ps at SS and
++3.4 ps at FF; the latest macro 15.8 ps before the register mean at FF),
+hold buffers 3.97% of the cell area (2,966 cells, 216.2 um2; limit 10%),
+SLVT 10.29% of cells (limit 32%), the floorplan check, the frozen macros and
+supply wiring, and ``make data-slew``: no data input pin over 75 ps, the
+worst 70.8 ps at SS and 64.7 ps at FF. ``make eco-compare`` on the same two
+databases wrote runs/eco_compare.rst. A second ``signoff run
+signoff/binner_eco.toml --record`` (759 s) gave the same items, SIGNOFF
+OPEN (all that failed stands in signoff/pending), and wrote the revision's
+rows in runs/signoff.csv; the revision is not signed off.

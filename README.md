@@ -21,30 +21,30 @@ from the netlist of commit b75787d (RTL freeze). Bench, own-check and clock
 figures are from the same run and database. The block signed off before it,
 on the tree builder's own tree (runs/signoff_third_pass.rst), is in the
 third column. The last column is the ECO revision `binner_eco` on its own
-limits, from its third run's `signoff` (SIGNOFF FAIL on three items, which
-stand in signoff/pending) and own checks. Slow is SS, fast FF.
+limits, from its fifth run's `signoff` (SIGNOFF OPEN: three items stand in
+signoff/pending, so it is not signed off) and own checks. Slow is SS, fast FF.
 
-| Target | Limit | Measured (trunk, fourth run) | Builder's tree, third run | ECO revision binner_eco (third ECO run, commit e9973b5, runs/eco.rst) |
+| Target | Limit | Measured (trunk, fourth run) | Builder's tree, third run | ECO revision binner_eco (fifth ECO run, commit 4a3ef55, runs/eco.rst) |
 | --- | --- | --- | --- | --- |
-| Setup at 1.0 GHz, 5% OCV, 30 ps uncertainty | WNS >= 0 | func: +17.0 ps SS, +176.1 TT, +250.1 FF; shift: +719.3 ps SS | +28.7 SS; shift +715.4 | func: +16.0 ps SS, +176.3 TT, +250.1 FF; shift: +718.7 ps SS |
-| Hold, 5 ps uncertainty | >= 0 | +20.4 ps SS, +12.8 TT, +2.5 FF, both modes | +23.6 SS, +7.3 FF (func), +5.4 FF (shift) | at 10 ps: +15.4 ps SS, +7.2 TT, +2.9 FF, both modes |
-| Max transition | 100 ps | worst 90.0 ps at SS, no pin over | 89.6 ps | 75 ps on data nets: worst data input pin 70.9 ps SS, none over; OPEN (`tool:` row): signoff's timer holds 5 trunk buffer inputs (frozen tree) up to 86.6 ps to the data-path 75 ps; `make data-slew` stands in (signoff/pending) |
+| Setup at 1.0 GHz, 5% OCV, 30 ps uncertainty | WNS >= 0 | func: +17.0 ps SS, +176.1 TT, +250.1 FF; shift: +719.3 ps SS | +28.7 SS; shift +715.4 | func: +16.7 ps SS, +176.1 TT, +250.0 FF; shift: +718.5 ps SS |
+| Hold, 5 ps uncertainty | >= 0 | +20.4 ps SS, +12.8 TT, +2.5 FF, both modes | +23.6 SS, +7.3 FF (func), +5.4 FF (shift) | at 10 ps: +15.3 ps SS, +7.2 TT, +2.9 FF, both modes |
+| Max transition | 100 ps | worst 90.0 ps at SS, no pin over | 89.6 ps | 75 ps on data nets: worst data input pin 70.8 ps SS, 64.7 FF, none over (`make data-slew`); OPEN (`tool:` row): signoff's timer holds 5 trunk buffer inputs (frozen tree) up to 86.6 ps to the data-path 75 ps; `make data-slew` stands in (signoff/pending) |
 | Clock-pin slew at TT | 60 ps | worst 42.0 ps | 38.6 ps | tree frozen, as the base |
 | Port registers around the mean clock arrival | 50 ps | 28.5 ps SS, 26.3 TT, 24.9 FF (clk); 5.3 ps (hclk) | 33.4 ps SS (clk) | passed (signoff timing checks) |
-| clk insertion and spread (extracted) | | SS 387.0 / 415.5 / 530.1 ps, spread 143.1; FF 223.9 / 247.3 / 325.3 ps, spread 101.4 | spread 163.8 SS, 94.8 FF | tree frozen; macro lead 15.6 ps at FF |
-| SRAM input hold at 10 ps of uncertainty (the ECO revision's) | >= 0 | MISS: -2.5 ps at FF (u_setup_store.u_sram_0_1); +61.6 ps at SS | +6.6 ps at FF | +3.6 ps at FF, +61.6 ps at SS |
+| clk insertion and spread (extracted) | | SS 387.0 / 415.5 / 530.1 ps, spread 143.1; FF 223.9 / 247.3 / 325.3 ps, spread 101.4 | spread 163.8 SS, 94.8 FF | tree frozen; macro lead 15.8 ps at FF |
+| SRAM input hold at 10 ps of uncertainty (the ECO revision's) | >= 0 | MISS: -2.5 ps at FF (u_setup_store.u_sram_0_1); +61.6 ps at SS | +6.6 ps at FF | +3.4 ps at FF, +61.6 ps at SS |
 | Hold buffers | <= 8% of cell area | 3.93% (2,932 cells) | 4.79% | <= 10%: 3.97% (2,966 cells) |
 | SLVT share of cells | <= 32% | 10.08% | 10.05% | passed (own check) |
 | Starting utilisation | 52% | 51.9%; 56.0% routed | 55.7% routed | as the base |
-| Signal routing M2 to M7 | no overflow | MISS: 1 gcell edge over by 1 after global route's slew step (0 in its full route; runs/grt_overflow.rst); detailed routing with no violation; 237,151 um of wire | 0 overflow, 238,153 um | OPEN: 33 corner-spacing markers between the ECO's routed nets and held wiring (signoff/pending); 236,840 um of wire |
+| Signal routing M2 to M7 | no overflow | MISS: 1 gcell edge over by 1 after global route's slew step (0 in its full route; runs/grt_overflow.rst); detailed routing with no violation; 237,151 um of wire | 0 overflow, 238,153 um | OPEN: 6 corner-spacing markers on M3 between the ECO's routed nets and held wiring, after 8 corner rounds (33 in the third run; signoff/pending); 236,859 um of wire |
 | Static IR drop | <= 2% per rail | 1.83% on the worse rail (12.8 mV) | 1.89% | passed |
 | Power on the workload | | 44.9 mW (SRAMs at the specification's figures; clock 9.3 mW) | 42.6 mW (clock 7.1 mW) | 44.9 mW |
-| DRC, LVS | no error beyond a stock block's | DRC 0 judged markers on 65 of 324 windows; LVS pins and ports match | the same | OPEN: 17 corner-to-corner markers (M2.S.6, M3.S.6); LVS passed |
+| DRC, LVS | no error beyond a stock block's | DRC 0 judged markers on 65 of 324 windows; LVS pins and ports match | the same | OPEN: 3 corner-to-corner markers (M3.S.6; 17 in the third run); LVS passed |
 | Scan | 8 chains, chain 7 on hclk | chains 0 to 5: 635 flops, chain 6: 632, chain 7: 103 hclk flops; a pattern through all 4,545 on the final netlist | the same | scan shift through every chain of its netlist passed |
 | Primitives accepted per cycle, workload | >= 0.8 | 0.903 (sorted 1.000) | the same (RTL) | the same (RTL) |
 | Beats sent per cycle, workload | >= 0.8 | 0.946 (sorted 0.988) | the same | the same (RTL) |
 | Rescan latency, grant to beat | <= 8 cycles | 7, and 8 after a stall | the same | the same (RTL) |
-| Size (estimate) | about 50,000 cells | 32,840 at synthesis, 41,417 routed without taps and fill | 41,311 routed | 41,501 placed without taps and fill; 284 changed (84 added, 189 resized, 11 moved), 0.69% against 3% |
+| Size (estimate) | about 50,000 cells | 32,840 at synthesis, 41,417 routed without taps and fill | 41,311 routed | 41,501 placed without taps and fill; 285 changed (84 added, 190 resized, 11 moved), 0.69% against 3% |
 
 ## Status
 
@@ -72,25 +72,34 @@ Open:
 
 - The ECO revision `binner_eco` (hold uncertainty 10 ps, data slew 75 ps,
   hold buffers at most 10%, at most 3% of cells changed) is not signed off.
-  Its third run, at commit e9973b5 (runs/eco.rst, layout
-  runs/eco_route.png), changed 284 cells (84 added, 189 resized, 11 moved:
+  Its fifth run, at commit 4a3ef55 (runs/eco.rst, layout
+  runs/eco_route.png), changed 285 cells (84 added, 190 resized, 11 moved:
   0.69% of 41,417), holds +2.9 ps at FF at 10 ps of uncertainty (the base
-  -2.5 ps), has setup +16.0 ps at SS and no data pin over 75 ps, and passed
-  25 checks of `signoff` (LVS, frozen, goals and slack among them). It
-  failed three, which stand in signoff/pending: electrical, a row marked
-  `tool:` (signoff's timer applies the 75 ps that the constraints set on
-  data paths only to the propagated clock network too, so it holds the
-  frozen clock trunk's five buffer inputs, up to 86.6 ps at SS, to it; the
-  project's own `make data-slew` stands in for the data nets and found none
-  over 75 ps on that run's database), and routing and DRC
-  (33 and 17 corner-spacing markers between the nets that the ECO routed and
-  the held ones). Its own checks all passed (hold buffers 3.97%, SRAM
-  input hold at 10 ps +3.6 ps at FF); the before-and-after table is
+  -2.5 ps), has setup +16.7 ps at SS and no data pin over 75 ps, and passed
+  25 checks of `signoff` (LVS, frozen, goals and slack among them);
+  `signoff --record` gave SIGNOFF OPEN and wrote its rows in
+  runs/signoff.csv. Three items stand in signoff/pending:
+  - electrical, a row marked `tool:`: signoff's timer applies the 75 ps that
+    the constraints set on data paths only to the propagated clock network
+    too, so it holds the frozen clock trunk's five buffer inputs, up to
+    86.6 ps at SS, to it. The project's own `make data-slew` stands in for
+    the data nets and found none over 75 ps (worst 70.8 ps at SS).
+  - routing and DRC: 6 corner-spacing markers on M3 and 3 M3.S.6 markers,
+    between nets that the ECO routed and held wiring, which the router does
+    not hold to corner spacing. Three attempts: box-level spacing rounds
+    (fourth run, worse: 85 markers), held nets kept as regular wiring or
+    obstructions over the violations (copies of the third run's databases,
+    stopped with hundreds of router violations or shorts into the
+    obstructions), and the corner rounds of eco/corners.tcl (fifth run:
+    33, 19, 11, 11, 13, 11, 13, 14, 6), which trade violations after the
+    third round.
+  Its own checks all passed (hold buffers 3.97%, SRAM input hold at 10 ps
+  +3.4 ps at FF, data slew); the before-and-after table is
   runs/eco_compare.rst. Its first run, in the clean rebuild
   (runs/clean_rebuild.rst), also failed routing, DRC and LVS, from the
   wires' patches dropped before the database was written; that is fixed.
 - The SRAM input hold at 10 ps of uncertainty is the ECO revision's target,
-  met there (+2.9 ps at FF in its third run): on the base, -2.5 ps at FF on the inputs of `u_setup_store.u_sram_0_1`,
+  met there (+2.9 ps at FF in its fifth run): on the base, -2.5 ps at FF on the inputs of `u_setup_store.u_sram_0_1`,
   whose clock feed hangs on the west spine while the registers that write it
   hang on the centre tap; 5 functional endpoints miss at FF and 202 pins are
   over 75 ps at SS (`make eco-headroom`, runs/signoff_fourth_pass.rst).
