@@ -62,9 +62,9 @@ report at the base's 5 ps of hold uncertainty); its report at the ECO
 revision's 10 ps is that revision's target (below). `make views` writes the
 hand-off views (GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF
 and each mode's SDC); it ran on the trunk's signed-off block, and the views
-were not read back. `.ci/run` passed from a clean clone of commit 15a6272 with an empty HOME
-in 24.6 minutes (1,475 s), beside the ECO runs; the later commits change
-eco/, runs/ and docs, which `make ci` does not run. The clean rebuild
+were not read back. `.ci/run` passed from a clean clone of commit 0f61e24 with an empty HOME
+in 25.0 minutes (1,498 s), beside the ECO's sign-off runs; later commits
+change only docs. The clean rebuild
 (runs/clean_rebuild.rst, commit 0c07ddd, 4 h 0 min) gave the base the
 fourth run's figures, with SIGNOFF PASS.
 
