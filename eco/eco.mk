@@ -32,10 +32,12 @@ ECO_POLISH_SLEW ?= 72
 # the checker's grid (um)
 ECO_CORNER_ROUNDS ?= 8
 ECO_CHECK_GCELL ?= 1.87
-ECO_SETTINGS = $(ECO_SLEW_TARGET) $(ECO_HOLD_TARGET) $(ECO_SETUP_FLOOR) $(ECO_SLEW_BUFFER) $(ECO_HOLD_BUFFER) $(ECO_HOLD_BUFFER_DELAY) $(ECO_ROUTER_ATTEMPTS) $(ECO_ROUTER_END_ITERATION) $(ECO_POLISH_SLEW) $(ECO_CORNER_ROUNDS) $(ECO_CHECK_GCELL)
+# overlap of the two wire ends that a corner patch makes (um)
+ECO_PATCH_OVERLAP ?= 0.01
+ECO_SETTINGS = $(ECO_SLEW_TARGET) $(ECO_HOLD_TARGET) $(ECO_SETUP_FLOOR) $(ECO_SLEW_BUFFER) $(ECO_HOLD_BUFFER) $(ECO_HOLD_BUFFER_DELAY) $(ECO_ROUTER_ATTEMPTS) $(ECO_ROUTER_END_ITERATION) $(ECO_POLISH_SLEW) $(ECO_CORNER_ROUNDS) $(ECO_CHECK_GCELL) $(ECO_PATCH_OVERLAP)
 
 ORFS_ECO = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(ECO_VARIANT),$(ORFS))
-eco_hash = { cat $(addprefix $(ECO_DIR)/,eco.tcl sizing.tcl special.py route.tcl finish.tcl polish.tcl corners.tcl) $(FLOW_DIR)/repeater.tcl $(ECO_SDC_FILES) $(ECO_SPEF) $(FLOW_STAMPS)/fix; \
+eco_hash = { cat $(addprefix $(ECO_DIR)/,eco.tcl sizing.tcl special.py route.tcl finish.tcl polish.tcl corners.tcl corner_patch.py) $(FLOW_DIR)/repeater.tcl $(ECO_SDC_FILES) $(ECO_SPEF) $(FLOW_STAMPS)/fix; \
   echo "$(FLOW_SETTINGS) $(ECO_SETTINGS)"; } | sha256sum | cut -d' ' -f1
 
 .PHONY: eco eco-frozen eco-frozen-bad
@@ -53,7 +55,9 @@ eco_spef_check = python3 -c 'import hashlib, json, sys; \
 # then fill, supply connections and checks (eco/finish.tcl), flavour swaps
 # for the slew that the route left (eco/polish.tcl), route rounds for the
 # routed nets that meet held wiring corner to corner, with the held nets
-# that they meet (eco/corners.tcl), and the flow's own report and GDS steps.
+# that they meet (eco/corners.tcl), patches that carry one wire end past the
+# other at each corner-spacing violation that the rounds leave
+# (eco/corner_patch.py), and the flow's own report and GDS steps.
 eco_step = $(ORFS_ECO) run RUN_SCRIPT=$(ECO_DIR)/$(1).tcl RUN_LOG_NAME_STEM=7_eco_$(1) $(2)
 
 # One route round on the database $(1).odb (with its DEF), whose nets
@@ -85,6 +89,21 @@ eco_polish = rm -f $(ECO_RESULTS)/$(3)_nets.txt && \
     ECO_SDC=$(ECO_SDC) ECO_POLISH_SLEW=$(ECO_POLISH_SLEW) ECO_POLISH_WIDEN=$(2) ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb \
     ECO_POLISH_EDIT=$(ECO_RESULTS)/$(3).odb ECO_POLISH_EDIT_DEF=$(ECO_RESULTS)/$(3).def ECO_POLISH_NETS=$(ECO_RESULTS)/$(3)_nets.txt) && \
   test -f $(ECO_RESULTS)/$(3)_nets.txt
+
+# One patch pass on the corners that the last check $$last found: the
+# patches go on 6_1_fill.odb as 7_eco_patch$(1).odb, the whole die is checked
+# again, and the judge writes each corner's next choice. $(2) are the
+# choices of the pass before, $(3) is --retry where a rejected patch on the
+# routed net is tried on the other net next.
+eco_patch_pass = openroad -python -exit $(ECO_DIR)/corner_patch.py apply $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/7_eco_patch$(1).odb \
+    --report $(ECO_RESULTS)/$$last.odb.drc.rpt --def $(ECO_RESULTS)/$$last.def --routed $(ECO_RESULTS)/7_eco_router_all.txt \
+    --overlap $(ECO_PATCH_OVERLAP) --plan $(ECO_RESULTS)/7_eco_patch$(1).plan $(2) && \
+  $(call eco_step,corners,ECO_CORNERS_DB=$(ECO_RESULTS)/7_eco_patch$(1).odb ECO_CORNERS_ROUTED=$(ECO_RESULTS)/7_eco_router_all.txt \
+    ECO_CHECK_GCELL=$(ECO_CHECK_GCELL) ECO_CORNERS_NETS=$(ECO_RESULTS)/7_eco_patch$(1)_nets.txt \
+    ECO_CORNERS_OUT=$(ECO_RESULTS)/7_eco_patch$(1)_check.odb ECO_CORNERS_DEF=$(ECO_RESULTS)/7_eco_patch$(1)_check.def) && \
+  openroad -python -exit $(ECO_DIR)/corner_patch.py judge --before $(ECO_RESULTS)/$$last.odb.drc.rpt \
+    --after $(ECO_RESULTS)/7_eco_patch$(1)_check.odb.drc.rpt --plan $(ECO_RESULTS)/7_eco_patch$(1).plan $(3) \
+    --output $(ECO_RESULTS)/7_eco_patch$(1).next
 
 eco: fix
 	@for spef in $(ECO_SPEF); do test -f $$spef || { echo "error: no $$spef, run the base's sign-off first"; exit 1; }; done
@@ -124,6 +143,14 @@ eco: fix
 	      ECO_SLEW_LIMIT=75 ECO_FILLED=$(ECO_RESULTS)/7_eco_corners$${round}_filled.odb) && \
 	    $(call eco_polish,7_eco_corners$${round}_filled,0,7_eco_corners$${round}_last) || exit 1; \
 	  done && \
+	  last=7_eco_corners$$round && \
+	  if [ -s $(ECO_RESULTS)/$${last}_nets.txt ]; then \
+	    echo "eco: corner patches on the corner-spacing violations that the rounds left" && \
+	    $(call eco_patch_pass,1,,--retry) && \
+	    $(call eco_patch_pass,2,--choices $(ECO_RESULTS)/7_eco_patch1.next,) && \
+	    $(call eco_patch_pass,3,--choices $(ECO_RESULTS)/7_eco_patch2.next,) && \
+	    cp $(ECO_RESULTS)/7_eco_patch3.odb $(ECO_RESULTS)/6_1_fill.odb || exit 1; \
+	  fi && \
 	  test -f $(ECO_RESULTS)/6_1_fill.odb && \
 	  $(ORFS_ECO) do-6_final.sdc do-6_report do-gds && \
 	  if [ "$$($(eco_hash))" = "$$hash" ]; then echo $$hash > $(ECO_STAMP); fi; \
