@@ -13,7 +13,8 @@ include scripts/checks.mk
 
 MACRO_VIEWS := $(addprefix build/macros/,fakeram7_256x32.lib fakeram_256x64.lib)
 
-ci: bench-ci four-state four-state-bad place early check-floorplan check-floorplan-bad scan-shift scan-shift-bad eco-table-bad data-slew-bad
+# the flow and the longest check on its database first, for make -j
+ci: place scan-shift bench-ci four-state four-state-bad early check-floorplan check-floorplan-bad scan-shift-bad eco-table-bad data-slew-bad
 
 macro-views: $(MACRO_VIEWS)
 
@@ -24,8 +25,11 @@ build/macros/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/macro_po
 bench: macro-views
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
+# signoff beside the flow takes the cores that the flow leaves
+SIGNOFF_CI_CORES = $(shell echo $$(( $$(nproc) > $(NUM_CORES) ? $$(nproc) - $(NUM_CORES) : 1 )))
+
 bench-ci: macro-views
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CI_CORES) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci
 
 early: place macro-views
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out $(SIGNOFF_OUT)/early

@@ -17,7 +17,9 @@ PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
 # DFFHQx4 is barred so that flops map to DFFHQN, which have scan twins.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's make runs serially under make -j too, since ORFS keeps the order
+# of its do- goals only in a serial make.
+ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
   WORK_HOME=$(FLOW_WORK) \
   FLOW_VARIANT=$(FLOW_VARIANT) \
@@ -160,7 +162,7 @@ check-floorplan: place
 	  --floorplan $(FLOW_RESULTS)/2_floorplan.odb \
 	  --placed $(FLOORPLAN_CHECK_ODB)
 
-check-floorplan-bad:
+check-floorplan-bad: place
 	@mkdir -p $(FLOW_WORK)
 	@! openroad -python -exit $(PROJECT_DIR)/scripts/check_floorplan.py \
 	  --settings $(PROJECT_DIR)/tests/cases/floorplan_bad_layers.mk \

@@ -6,6 +6,8 @@ CHECKS_CASES := $(CHECKS_PROJECT)/tests/cases
 # the placed database unless another is given, e.g. the final one
 SCAN_SHIFT_ODB ?= $(PLACED_ODB)
 
+scan-shift scan-shift-bad: $(if $(filter $(PLACED_ODB),$(SCAN_SHIFT_ODB)),place)
+
 .PHONY: scan-shift scan-shift-bad four-state four-state-bad
 
 # scan shift through every chain
