@@ -254,23 +254,97 @@ layout-image:
 	  $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
 	  $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,$(addsuffix .lef,fakeram7_256x32 fakeram_256x64))
 
-# Hand-off views of the routed and fixed block: GDS, abstract LEF, a timing model at
-# each corner, netlist, parasitics and the modes' constraints as read.
-VIEWS_DIR = $(FLOW_WORK)/views/$(FLOW_VARIANT)
-view_session = VIEW_DB=$(FIX_RESULTS)/6_final.odb VIEW_SPEF=$(FIX_RESULTS)/6_final.spef VIEW_DIR=$(VIEWS_DIR) \
-  VIEW_MODEL_SDC=$(PROJECT_DIR)/constraints/views.sdc $(1) \
-  $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/hand_off_views.tcl RUN_LOG_NAME_STEM=views_$(2)
+# Hand-off views of each revision from its final database: GDS, abstract LEF,
+# a timing model at each corner, netlist, the sign-off run's parasitics at each
+# corner and the modes' constraints as read. The ECO revision's views come from
+# its own database and constraints (constraints/eco).
+VIEW_LEVELS = binner binner_eco
+VIEWS_DIR = $(FLOW_WORK)/views
+VIEW_FILES = binner.gds binner.lef binner_slow.lib binner_fast.lib binner.v binner_slow.spef binner_fast.spef \
+  binner_func.sdc binner_shift.sdc
+view_results = $(if $(filter binner_eco,$(1)),$(ECO_RESULTS),$(FIX_RESULTS))
+view_constraints = $(PROJECT_DIR)/constraints$(if $(filter binner_eco,$(1)),/eco)
+view_signoff = $(PROJECT_DIR)/build/signoff/$(1)
+view_spef = $(call view_signoff,$(1))/parasitics/$(if $(filter fast,$(2)),FF,SS).spef
+views_present = for view in $(VIEW_FILES); do \
+  test -s $(1)/$$view || { echo "error: no $$view in $(1)$(2)"; exit 1; }; \
+done
 
-views: fix
-	@rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
-	$(call view_session,VIEW_CORNER=slow,slow)
-	$(call view_session,VIEW_CORNER=fast,fast)
-	$(call view_session,VIEW_CORNER=slow VIEW_MODE=func,func)
-	$(call view_session,VIEW_CORNER=slow VIEW_MODE=shift,shift)
-	cp $(FIX_RESULTS)/6_final.gds $(VIEWS_DIR)/binner.gds
-	cp $(FIX_RESULTS)/6_final.v $(VIEWS_DIR)/binner.v
-	cp $(FIX_RESULTS)/6_final.spef $(VIEWS_DIR)/binner.spef
-	@for view in binner.gds binner.lef binner_slow.lib binner_fast.lib binner.v binner.spef binner_func.sdc binner_shift.sdc; do \
-	  test -s $(VIEWS_DIR)/$$view || { echo "error: no $$view in $(VIEWS_DIR)"; exit 1; }; \
-	done
-	@echo "views: $(VIEWS_DIR)"
+# $(1) level, $(2) corner, $(3) mode, or none for the timing model and LEF
+view_session = VIEW_DB=$(call view_results,$(1))/6_final.odb VIEW_SPEF=$(call view_spef,$(1),$(2)) VIEW_DIR=$(VIEWS_DIR)/$(1) \
+  VIEW_CORNER=$(2) VIEW_MODE=$(3) VIEW_SDC=$(call view_constraints,$(1))/$(or $(3),views).sdc \
+  $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/hand_off_views.tcl RUN_LOG_NAME_STEM=views_$(1)_$(or $(3),$(2))
+
+.PHONY: $(addprefix views-,$(VIEW_LEVELS)) views-check $(addprefix views-check-,$(VIEW_LEVELS)) views-check-bad
+
+views: $(addprefix views-,$(VIEW_LEVELS))
+
+views-binner: fix
+views-binner_eco: eco
+
+# The parasitics are the sign-off run's, so that run must have read the
+# database as it is now.
+$(addprefix views-,$(VIEW_LEVELS)): views-%:
+	@grep -qs $$(sha256sum < $(call view_results,$*)/6_final.odb | cut -d' ' -f1) $(call view_signoff,$*)/report.json \
+	  || { echo "error: $(call view_signoff,$*) did not read $(call view_results,$*)/6_final.odb, run make signoff"; exit 1; }
+	@rm -rf $(VIEWS_DIR)/$* && mkdir -p $(VIEWS_DIR)/$*
+	$(call view_session,$*,slow)
+	$(call view_session,$*,fast)
+	$(call view_session,$*,slow,func)
+	$(call view_session,$*,slow,shift)
+	cp $(call view_results,$*)/6_final.gds $(VIEWS_DIR)/$*/binner.gds
+	cp $(call view_results,$*)/6_final.v $(VIEWS_DIR)/$*/binner.v
+	cp $(call view_spef,$*,slow) $(VIEWS_DIR)/$*/binner_slow.spef
+	cp $(call view_spef,$*,fast) $(VIEWS_DIR)/$*/binner_fast.spef
+	@$(call views_present,$(VIEWS_DIR)/$*)
+	@echo "views: $(VIEWS_DIR)/$*"
+
+# Each view read back in a session of its own (scripts/views_check.tcl) and
+# judged against the netlist, the die and the database (scripts/views_check.py),
+# which writes readback.txt beside the views. Each view must read without a
+# warning, and a SPEF may leave no driver of a loaded net unannotated. Every
+# level is checked, and the target fails at the end if any failed.
+VIEWS_CHECK_WORK = $(FLOW_WORK)/views_check
+# The models' tables hold the block's own arrivals at the load that each pin
+# records, and the wrapper reads them back at that load, so little but the
+# file's rounding is left; 1 ps still rejects another corner's or database's.
+VIEWS_CHECK_TOLERANCE ?= 1.0
+# $(1) views folder, $(2) level, $(3) work folder, $(4) kind, $(5) view
+views_check_session = VIEWS_CHECK_DIR=$(1) VIEWS_CHECK_WORK=$(3) VIEWS_CHECK_KIND=$(4) VIEWS_CHECK_VIEW=$(5) \
+  VIEWS_CHECK_DB=$(call view_results,$(2))/6_final.odb VIEWS_CHECK_MODEL_SDC=$(call view_constraints,$(2))/views.sdc \
+  $(if $(filter liberty,$(4)),sta -no_init -no_splash -threads 1 -exit $(PROJECT_DIR)/scripts/views_check.tcl, \
+    $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/views_check.tcl RUN_LOG_NAME_STEM=views_check_$(notdir $(3))_$(subst .,_,$(5))) \
+  > $(3)/$(5).log 2>&1 || touch $(3)/$(5).failed
+views_check = (rm -rf $(3) && mkdir -p $(3); \
+  $(call views_check_session,$(1),$(2),$(3),netlist,binner.v); \
+  $(call views_check_session,$(1),$(2),$(3),lef,binner.lef); \
+  $(foreach mode,func shift,$(call views_check_session,$(1),$(2),$(3),sdc,binner_$(mode).sdc);) \
+  $(foreach corner,slow fast,$(call views_check_session,$(1),$(2),$(3),liberty,binner_$(corner).lib); \
+    $(call views_check_session,$(1),$(2),$(3),block,binner_$(corner).spef);) \
+  $(PYTHON_EXE) $(PROJECT_DIR)/scripts/views_check.py --level $(2) --views $(1) --work $(3) \
+    --def $(call view_results,$(2))/6_final.def --tolerance $(VIEWS_CHECK_TOLERANCE))
+
+views-check:
+	@failed=""; \
+	for level in $(VIEW_LEVELS); do $(MAKE) --no-print-directory views-check-$$level || failed="$$failed $$level"; done; \
+	if [ -n "$$failed" ]; then echo "views-check: failed:$$failed"; exit 1; fi
+
+$(addprefix views-check-,$(VIEW_LEVELS)): views-check-%:
+	@$(call views_present,$(VIEWS_DIR)/$*, (run make views))
+	@$(call views_check,$(VIEWS_DIR)/$*,$*,$(VIEWS_CHECK_WORK)/$*)
+
+# The check fails on a copy of the base's views with one LEF pin renamed and
+# the slow model's clock-to-output table of rs_valid scaled by ten, its
+# decimal points moved one place.
+VIEWS_BAD = $(FLOW_WORK)/views_bad
+
+views-check-bad:
+	@$(call views_present,$(VIEWS_DIR)/binner, (run make views))
+	@rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)
+	@for view in $(filter-out binner.lef binner_slow.lib,$(VIEW_FILES)); do ln -s $(VIEWS_DIR)/binner/$$view $(VIEWS_BAD)/$$view; done
+	@sed -E 's/^( *(PIN|END)) gs_valid$$/\1 gs_valid_renamed/' $(VIEWS_DIR)/binner/binner.lef > $(VIEWS_BAD)/binner.lef
+	@sed '/pin("rs_valid")/,/values(/ { /values(/ s/\([0-9]\)\.\([0-9]\)/\1\2./g }' $(VIEWS_DIR)/binner/binner_slow.lib > $(VIEWS_BAD)/binner_slow.lib
+	@! $(call views_check,$(VIEWS_BAD),binner,$(VIEWS_CHECK_WORK)/views_bad) > $(VIEWS_BAD)/views_check.log 2>&1
+	@grep -q "FAIL binner.lef: pin gs_valid_renamed is no port of the netlist" $(VIEWS_BAD)/views_check.log
+	@grep -q "FAIL slow clock-to-output at clk: rs_valid" $(VIEWS_BAD)/views_check.log
+	@echo "views-check-bad: the renamed LEF pin and the scaled clock-to-output were rejected"

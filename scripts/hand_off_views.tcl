@@ -9,15 +9,14 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 read_db $::env(VIEW_DB)
 read_spef $::env(VIEW_SPEF)
 set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
 
 # a mode's constraints as read, with the port delays resolved
-if {[info exists ::env(VIEW_MODE)] && $::env(VIEW_MODE) ne ""} {
-  read_sdc constraints/$::env(VIEW_MODE).sdc
+if {$::env(VIEW_MODE) ne ""} {
   write_sdc -no_timestamp $folder/binner_$::env(VIEW_MODE).sdc
   exit
 }
 
-read_sdc $::env(VIEW_MODEL_SDC)
 write_timing_model -library_name binner_$corner $folder/binner_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $folder/binner.lef

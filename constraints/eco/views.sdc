@@ -1,0 +1,2 @@
+source constraints/views.sdc
+source constraints/eco/revision.sdc
