@@ -47,8 +47,10 @@ SYNTH_VARIABLES = VERILOG_FILES VERILOG_TOP_PARAMS SYNTH_HDL_FRONTEND SYNTH_ARGS
 # $(6) ORFS variables whose values count as inputs, $(7) settings that the
 # stage alone gets on the ORFS command line, $(8) a check that must pass
 # before the stamp is written
+# The project's own folder is cut from the printed variables, so that a stamp
+# holds in any checkout of the same content.
 stage_hash = { cat $(3) $(if $(2),$(FLOW_STAMPS)/$(2)); echo "$(FLOW_SETTINGS)"; \
-  $(if $(6),$(ORFS) $(addprefix print-,$(6));) $(if $(7),echo "$(7)";) } | sha256sum | cut -d' ' -f1
+  $(if $(6),$(ORFS) $(addprefix print-,$(6)) | sed 's|$(PROJECT_DIR)/||g';) $(if $(7),echo "$(7)";) } | sha256sum | cut -d' ' -f1
 
 define flow_stage
 	@mkdir -p $(FLOW_STAMPS)
