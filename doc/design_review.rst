@@ -15,8 +15,8 @@ Each row gives the case that fails without the fix, its severity, the fix or
 the reason for none, and the run that covers it. High means that a stated
 target or port rule is missed, medium that it is missed only in a corner or by
 a small margin. A testbench run is written as bench and its ``+test``
-plusarg (bench ``workload``). "Not yet run" marks a case that no existing run
-covers.
+plusarg (bench ``workload``), a check of the project as its make target, and
+a synthesis, layout or sign-off run as its run record in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -45,8 +45,8 @@ covers.
      - high
      - The queue holds 12 entries. The rescan holds 9 credits, which match
        the credit loop of 9 cycles derived in the specification.
-     - bench ``workload``: rescan rate with rs_ready high, and the peak of 32
-       beats in 32 cycles
+     - bench ``workload``: the rescan rate with rs_ready high, held to at
+       least 0.8 (0.946 in the fourth run, runs/signoff.csv)
    * - R3
      - With FINE_TILES_PER_CYCLE = 8 the rescan takes at most 0.5 entry per
        cycle. With one region per primitive the double buffer ties the
@@ -55,7 +55,7 @@ covers.
      - 16 is built. Both values are synthesised and their cell counts
        recorded. If 16 is far from the size estimate, the estimate is
        corrected and the parameter is kept.
-     - run record trial_synthesis (26,829 and 27,346 cells)
+     - run record runs/trial_synthesis.rst (26,829 and 27,346 cells)
    * - R4
      - The last primitive of a pass carries end_of_pass and is culled. It
        writes nothing, so its buffer either closes empty with no beat or does
@@ -72,8 +72,7 @@ covers.
        test then appends a primitive to a buffer that the reset emptied.
      - high
      - The enable of every clock gate includes its domain's reset.
-     - bench ``core_reset`` (reset in mid-traffic) and the four-state
-       simulation (``make four-state``)
+     - bench ``core_reset`` (reset in mid-traffic) and ``make four-state``
    * - R6
      - With hresetn taken through a two-flop synchroniser, the AHB slave
        misses the address phases of the first two hclk cycles after release
@@ -92,9 +91,9 @@ covers.
      - high
      - Mode shift holds scan_mode at 1 and times scan_en as an input. Mode
        func holds both at 0.
-     - scan shift simulation (``make scan-shift``); timing in mode shift in
-       run record signoff_second_pass (scan_en and rst_n meet setup and hold
-       at every corner)
+     - ``make scan-shift`` on the final netlist, and the timing of mode
+       shift at SS, TT and FF in run record runs/signoff_fourth_pass.rst
+       (setup and hold met, with scan_en timed as an input)
    * - R8
      - rst_n falls just after a clk edge while gs_valid is high. The
        registered gs_ready stays high for one more edge and a primitive is
@@ -115,7 +114,7 @@ covers.
      - Pin channels are about 8 um wide. The outline is computed from trial
        synthesis, and if the row does not fit, the floorplan is redrawn
        rather than the utilisation changed.
-     - floorplan check (``make check-floorplan``) and run record trial_place
+     - ``make check-floorplan`` and run record runs/trial_place.rst
    * - R10
      - The ECO may change 3% of the cells (about 1,500). 10 ps of hold
        uncertainty on about 1,100 SRAM inputs and the scan hops, and 75 ps
@@ -126,11 +125,12 @@ covers.
        10 ps of hold uncertainty, the long buses are buffered for 75 ps, hold
        repair keeps a margin within the 8% hold-buffer budget, and room is
        left for ECO buffers near the critical logic.
-     - run record eco, fifth ECO run (commit 4a3ef55): 285 cells changed
-       (84 added, 190 resized, 11 moved), 0.69% of 41,417, against the 3%;
-       hold +2.9 ps at FF at 10 ps and no data pin over 75 ps
-       (``make data-slew``); its sign-off is open on three items (trunk
-       slew, a tool: row; 6 routing and 3 DRC corner-spacing markers)
+     - run record runs/eco.rst, sixth ECO run (commit 0a255e2), and
+       ``make eco-compare`` (runs/eco_compare.rst). 285 cells changed (84
+       added, 190 resized, 11 moved), 0.69% of 41,417 against 3%, with hold
+       +2.9 ps at FF at 10 ps; ``make data-slew`` on the fifth run found no
+       data input pin over 75 ps. The revision's sign-off is open on one
+       item in signoff/pending, the trunk's slew, a ``tool:`` row.
    * - R11
      - A stage budget of 840 ps assumes 50 ps clock-to-q and no clock
        derate. With the scan flop at SS (about 100 ps) and 5% of a 300 ps
@@ -139,7 +139,8 @@ covers.
      - medium
      - The stage budget is 760 ps, and the broadcast stage holds at most two
        carry-save levels.
-     - run records trial_place and place_timing_fix (WNS +36.6 ps)
+     - run records runs/trial_place.rst and runs/place_timing_fix.rst (WNS
+       +36.6 ps), and runs/signoff_fourth_pass.rst (setup +17.0 ps at SS)
    * - R12
      - With one arbiter per bank, the one-cycle stall path runs from bank 0
        to the centre and back out to bank 15, about 362 um, which takes 680
@@ -148,7 +149,7 @@ covers.
      - Arbitration and the stall decision are made in bank_arbiter at the
        centre from registered touched-region bits, and the grants are
        registered into the bank ports. The path crosses half the strip.
-     - run record place_timing_fix (stall path +158.0 ps)
+     - run record runs/place_timing_fix.rst (stall path +158.0 ps)
    * - R13
      - A workload sorted by region (256 primitives per pass with one region
        each, 16 per region, in region order) makes the append and the rescan

@@ -1,122 +1,351 @@
 Biratnagar-BIN integration notes
 ================================
 
-Biratnagar-BIN is delivered as one hard block, ``binner``, a strip with an
-aspect ratio of 4.5:1 that holds its 22 SRAM macros and about 33,000 cells.
-It is placed between geometry setup on its north long edge and the rasterizer
-on its south long edge. AHB-Lite and scan come in on the east short edge. The
-outline is computed from synthesis and fixed at RTL freeze. Derived in
-"Biratnagar-BIN specification", section Floorplan, it is a core of
-351.7 x 78.3 um with a margin of 1.08 um on each side (die 353.9 x 80.5 um).
+Biratnagar-BIN is delivered as one flat hard block, ``binner``, built on the
+ASAP7 kit. It is a strip with an aspect ratio of 4.5:1 that holds 22 SRAM
+macros in one row on its centre line and 41,417 standard cells without taps
+and fill (fourth run, runs/signoff_fourth_pass.rst). Geometry setup lies on
+its north long edge and the rasterizer on its south long edge. AHB-Lite and
+scan come in on the east short edge. The core clock clk runs at 1.0 GHz and
+the AHB clock hclk at 500 MHz.
 
-The ports, formats and registers are specified in "Biratnagar-BIN interface".
-These notes add what the chip must provide and what it can rely on.
+The ports, formats and registers are specified in "Biratnagar-BIN
+interface". These notes give what the chip must provide and what it can rely
+on.
 
-Ports by edge
--------------
+Revisions
+---------
+
+Two revisions of the block ship. They have the same outline, pins, pin order,
+clock tree and supply straps, and a parent built around one takes the other
+without a change to its floorplan or grid.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 40 10 34
+   :widths: 16 30 30 24
 
-   * - Interface
-     - Ports
-     - Clock
-     - Placement
-   * - Core clock and reset
-     - clk, rst_n
+   * - Revision
+     - Rules
+     - State
+     - Stepping
+   * - ``binner``, the base
+     - 5 ps of hold uncertainty, 100 ps of slew, hold buffers at most 8% of
+       the cell area
+     - SIGNOFF PASS (fourth run, runs/signoff_fourth_pass.rst)
+     - The first stepping
+   * - ``binner_eco``
+     - The next stepping's rules (section `ECO revision`_)
+     - SIGNOFF OPEN on one item, a fault of the sign-off timer (sixth ECO
+       run, runs/eco.rst)
+     - The next stepping, whose sign-off rules these are, once it is signed
+       off
+
+Only SIGNOFF PASS from ``signoff`` counts as signed off. The base cannot be
+signed off under the next stepping's rules, because it misses hold at 10 ps
+of uncertainty by 2.5 ps at FF and has 147 data input pins over 75 ps at SS
+(runs/eco_compare.rst).
+
+Outline and pins
+----------------
+
+The outline was computed from synthesis and fixed at RTL freeze, as derived
+in "Biratnagar-BIN specification", section Floorplan. The core is 351.702 x
+78.300 um (runs/place_timing_fix.rst), with a margin of 1.08 um on each side,
+which gives a die of 353.862 x 80.460 um (28,471.7 um2 in the fourth run,
+runs/signoff.csv).
+
+Signal pins are in M5 on the north and south edges and in M4 on the east
+edge. The west edge has no pin. The flow holds clk and rst_n within 3 um of
+the centre of the north edge and the rasterizer's pins within 30 um of the
+centre of the south edge, and places the rest anywhere on their edge
+(flow/pins.tcl). Within those bounds the order was chosen by the flow's pin
+placer, and the bits of a bus are not in index order. The LEF gives each pin.
+
+The table gives the order of the pin groups along each edge, with positions
+of pin centres in um from the die's south-west corner (x on the north and
+south edges, y on the east edge). They are read from the base's final layout
+(variant ``base_fix``, rebuilt with the fourth run's figures in
+runs/clean_rebuild.rst). The ECO revision has the same pins in the same
+places (signoff's frozen check, sixth ECO run, runs/eco.rst). The centre of
+the long edges is at x = 176.931 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 54 10 13 13
+
+   * - Edge
+     - Pins, in order
+     - Count
+     - First
+     - Last
+   * - North
+     - gs_data, first part
+     - 161
+     - 44.172
+     - 154.092
+   * - North
+     - clk
+     - 1
+     - 179.820
      -
-     - North edge, within 3 um of the centre
-   * - Geometry setup
-     - gs_valid, gs_ready, gs_data[255:0]
-     - clk
-     - North edge, spread over its length
-   * - Rasterizer
-     - rs_valid, rs_ready, rs_data[63:0]
-     - clk
-     - South edge, within 30 um of the centre
-   * - AHB-Lite
-     - hclk, hresetn, hsel, haddr, htrans, hwrite, hsize, hready, hwdata,
-       hrdata, hreadyout, hresp
-     - hclk
-     - East edge
-   * - Scan
-     - scan_en, scan_mode, scan_in[7:0], scan_out[7:0]
-     - see Test
-     - East edge
+   * - North
+     - rst_n
+     - 1
+     - 179.916
+     -
+   * - North
+     - gs_valid
+     - 1
+     - 216.876
+     -
+   * - North
+     - gs_ready
+     - 1
+     - 217.068
+     -
+   * - North
+     - gs_data, rest
+     - 95
+     - 236.652
+     - 353.004
+   * - South
+     - rs_data, first part
+     - 38
+     - 146.988
+     - 204.204
+   * - South
+     - rs_valid
+     - 1
+     - 204.300
+     -
+   * - South
+     - rs_ready
+     - 1
+     - 204.396
+     -
+   * - South
+     - rs_data, rest
+     - 26
+     - 204.492
+     - 206.892
+   * - East
+     - htrans[0], which the block does not read
+     - 1
+     - 0.780
+     -
+   * - East
+     - scan_in[6:0], scan_out[6:0], scan_en and scan_mode
+     - 16
+     - 1.452
+     - 62.412
+   * - East
+     - hclk, the other AHB pins, scan_in[7] and scan_out[7], interleaved
+       (hclk at 63.660, scan_in[7] at 64.716, scan_out[7] at 76.524)
+     - 89
+     - 63.468
+     - 79.596
 
-Pins on the north and south edges are in M5 and pins on the east edge in M4.
-The supply pins are the M9 straps of the block's grid.
+Supply and IR drop
+------------------
+
+The block has one supply pair, VDD and VSS. Its supply pins are the M9
+straps of its grid, 1.6 um wide, running north to south from y = 1.07 to
+79.39 um at a pitch of 4.32 um on each rail. There are 81 VDD straps from
+x = 4.08 to 349.68 um and 82 VSS straps from x = 2.08 to 352.0 um
+(flow/pdn.tcl, as placed in the base's final layout). M8 and M9 carry no
+signals.
+
+The drop analysis feeds each rail at nine points that model the parent's
+grid rather than every strap. They lie on every tenth M9 strap of the rail,
+43.2 um apart on the block's horizontal centre line, the last on the rail's
+easternmost strap (signoff/binner.common.toml, section ``[power]``). The
+parent must reach the M9 straps at least as densely.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Rail
+     - Feed points on M9 at y = 40.23 um, x in um
+   * - VDD
+     - 8.4, 51.6, 94.8, 138.0, 181.2, 224.4, 267.6, 310.8, 349.68
+   * - VSS
+     - 6.4, 49.6, 92.8, 136.0, 179.2, 222.4, 265.6, 308.8, 352.0
+
+Static IR drop must stay within 2% of the supply on each rail, counted from
+the feed points to the worst cell or macro pin. The drop in the parent's grid
+down to the feed points adds to the block's, and the parent's grid has 2% of
+the supply less the block's own drop. The analysis takes a supply of 0.7 V,
+1.2 mW for each active 256x64 macro and 0.7 mW for each active 256x32 macro
+(18.4 mW for all 22), and the standard-cell activity of the sustained
+workload. The SRAM power is the specification's figure, and the drops below
+are therefore estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 23 23
+
+   * - Revision and run
+     - Rail
+     - Drop in the block (estimate)
+     - Left to the parent
+   * - ``binner``, fourth run (runs/signoff_fourth_pass.rst)
+     - Worse rail
+     - 1.83% (12.8 mV)
+     - 0.17% (1.2 mV)
+   * - ``binner_eco``, sixth ECO run (runs/eco.rst)
+     - VDD
+     - 1.66% (11.6 mV)
+     - 0.34% (2.4 mV)
+   * - ``binner_eco``, sixth ECO run (runs/eco.rst)
+     - VSS
+     - 1.83% (12.8 mV)
+     - 0.17% (1.2 mV)
+
+The fourth run records the worse rail only. Both revisions draw 44.9 mW on
+the workload, 21.5 mW of it in the macros and 9.3 mW in the clock tree
+(estimate, fourth run and sixth ECO run).
 
 Clocks
 ------
 
-clk is the core clock at 1.0 GHz and hclk the AHB fabric clock at 500 MHz.
-The two are asynchronous, and the chip need not keep any phase relation
-between them. Every path between them lies inside the block. The register
-bridge needs an hclk period from 0.8 to 3 times the clk period, which holds in
-both modes. Each clock
-enters at one pin and the block builds its own tree from there. The port
-budgets count from the mean arrival of the clock at the block's registers, so
-the chip must deliver clk to the flops of geometry setup and the rasterizer,
-and hclk to the AHB fabric, at the block's mean insertion delay.
+clk enters on the north edge at x = 179.820 um and hclk on the east edge at
+y = 63.660 um. The two clocks are asynchronous, and the chip need not keep
+any phase relation between them, because every path between them lies
+inside the block. The register bridge needs an hclk period from 0.8 to 3
+times the clk period, which holds in both modes.
 
-Resets
-------
+Each clock enters at one pin, and the block builds its own tree from there.
+The clk tree is a trunk on the strip's centre line with taps in the pin
+channels of the macro row and local trees below the taps, and hclk has a
+tree of its own ("Biratnagar-BIN specification", section Clock tree). The
+ECO revision keeps the base's tree unchanged.
 
-rst_n may be asserted and released at any time, with no relation to clk. The
-block synchronises both edges, and its handshake outputs gs_ready and
-rs_valid change only after clk edges, also when the reset is asserted. The
-ports close before the logic behind them is reset and open after it leaves
-reset, as listed edge by edge in "Biratnagar-BIN specification", section
-Resets. rst_n must stay low for at least two clk cycles so that a clk edge
-samples it cleanly.
+The insertion delays below are from ``make clock-report`` on each sign-off
+run's extraction, for the base in the fourth run
+(runs/signoff_fourth_pass.rst) and for the ECO revision in the project's
+checks of its sixth run (runs/eco.rst). They are the late arrival at the register
+clock pins, with the 5% derate. The report was not run at TT, and the fourth
+run records hclk at SS only.
 
-hresetn must be asserted and released on hclk edges, as usual for AHB. It is
-timed as an AHB input, and the block answers the first address phase after it
-rises.
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 26 12 26 16
 
-Both resets must be asserted at power-up. After that either one can be
-asserted alone, and the two can be released in any order. What each one does
-alone is given in "Biratnagar-BIN interface", section Resets. An access to a
-register during a core reset, or in the few cycles after it while the
-register bridge still holds the reset, gets an ERROR response, so software
-must wait or retry after releasing rst_n. Addresses above 0x028 hold no
-register and are answered with OKAY even then.
+   * - Clock
+     - Corner
+     - ``binner`` min / mean / max (ps)
+     - Spread (ps)
+     - ``binner_eco`` min / mean / max (ps)
+     - Spread (ps)
+   * - clk
+     - SS
+     - 387.0 / 415.5 / 530.1
+     - 143.1
+     - 387.5 / 415.6 / 530.1
+     - 142.7
+   * - clk
+     - FF
+     - 223.9 / 247.3 / 325.3
+     - 101.4
+     - 223.8 / 247.3 / 325.3
+     - 101.5
+   * - hclk
+     - SS
+     - 69.9 / 94.1 / 99.9
+     - 30.0
+     - 70.0 / 94.2 / 99.9
+     - 30.0
+   * - hclk
+     - FF
+     - not recorded
+     -
+     - 40.6 / 55.2 / 59.3
+     - 18.7
 
-Register map
-------------
+The port budgets count from signoff's mean arrival of each clock at the
+block's registers. It is taken midway between each register's early and late
+arrival, and is lower than the clock report's mean. The chip must deliver clk
+to the flops of geometry setup and the rasterizer, and hclk to the AHB
+fabric, at this mean arrival. The registers at the clk ports are
+clocked within 28.5 ps of it at every corner (limit 50 ps), and those at the
+hclk ports within 5.3 ps (fourth run).
 
-The block decodes a 4 KB window (haddr[11:0]) and takes word accesses only.
-The registers and their reset values are given in "Biratnagar-BIN interface",
-section Registers. The chip's AHB decoder drives hsel for the window, and the
-base address is the chip's choice. An access to a register takes several hclk
-cycles of wait states because it crosses to clk and back.
+.. list-table::
+   :header-rows: 1
+   :widths: 34 11 11 11 33
 
-Test
-----
+   * - Mean arrival (ps)
+     - SS
+     - TT
+     - FF
+     - Run
+   * - clk, ``binner``
+     - 389.5
+     - 288.5
+     - 232.3
+     - Fourth run at SS, and at TT and FF the base's timing run that the
+       ECO runs start from (runs/eco.rst)
+   * - hclk, ``binner``
+     - 87.3
+     - 64.3
+     - 51.4
+     - The base's timing run that the ECO runs start from
+       (runs/eco.rst)
+   * - clk, ``binner_eco``
+     - 389.6
+     - 288.6
+     - 232.4
+     - Fifth ECO run (runs/eco.rst)
+   * - hclk, ``binner_eco``
+     - 87.3
+     - 64.3
+     - 51.4
+     - Fifth ECO run (runs/eco.rst)
 
-The block has 8 scan chains. Chains 0 to 6 are clocked by clk and chain 7 by
-hclk. The scan flop has only an inverting output, so data inverts at each flop
-along a chain. The two flops of the core reset synchroniser are not on any
-chain. The chains are stitched in the layout flow, so the RTL ties scan_out
-low and only the layout netlist has working chains. Their lengths will be
-given once a full run has stitched them.
+The SRAMs take an early clock. Each has a clock buffer of its own, fed from a
+stage of the tree that clocks it before the registers that launch into it,
+so that the clock rather than a hold buffer on each input covers the SRAM's
+50 ps of input hold. The clock feed of ``u_setup_store.u_sram_0_1`` hangs on
+the west spine while the registers that write it hang on the centre tap, and
+the ECO revision mended the hold at its inputs on the data side, with slower
+cells and hold buffers, since the tree is frozen (runs/eco.rst). The table
+gives how far the latest SRAM clock leads the mean of the clk registers, and
+the worst SRAM input hold at the ECO revision's 10 ps of hold uncertainty. The
+SRAMs have only a typical timing view, which is derated by 10% at SS and FF,
+and these figures are therefore estimates. None of this is seen at the
+ports.
 
-In shift mode both clocks run at 100 MHz (10 ns) from one tester edge and
-scan_mode is held at 1, which bypasses the core reset synchroniser so that
-rst_n acts directly. scan_en is timed as an input in that mode against clk,
-and its paths into the hclk registers are timed from that budget, so the
-tester may change it between shift and capture. In functional mode scan_en and
-scan_mode must be held at 0.
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - Revision and run
+     - Lead, SS (ps)
+     - Lead, FF (ps)
+     - Input hold at 10 ps, SS (ps)
+     - Input hold at 10 ps, FF (ps)
+   * - ``binner``, fourth run (runs/signoff_fourth_pass.rst)
+     - 45.5
+     - 15.7
+     - +61.6
+     - -2.5, met at the base's 5 ps
+   * - ``binner_eco``, sixth ECO run (runs/eco.rst)
+     - 45.5
+     - 15.8
+     - +61.6
+     - +3.4
 
 Timing at the ports
 -------------------
 
-The budgets below are the time taken outside the block, counted from the
-mean arrival of the clock at the block's registers. Every input has a minimum
-external delay of 0, so hold is checked with the data changing at the clock
-edge. Inputs are driven by a BUFx4_ASAP7_75t_R and every output drives 5 fF.
+The budgets below are the time taken outside the block and are the same in
+both revisions. Each is counted from the mean arrival of the clock at the
+block's registers (section `Clocks`_). The constraints set each port delay
+against the clock pin of the register nearest that mean at all corners.
+Every input has a minimum external delay of 0, so hold is checked with the
+data changing at the clock edge. Inputs are driven by a BUFx4_ASAP7_75t_R
+and every output drives 5 fF.
 
 .. list-table::
    :header-rows: 1
@@ -167,23 +396,6 @@ edge. Inputs are driven by a BUFx4_ASAP7_75t_R and every output drives 5 fF.
      - 1.0 ns
      - Maximum delay to the synchroniser
 
-Power and IR drop
------------------
-
-The block has one supply pair, VDD and VSS. Static IR drop inside the block
-must stay within 2% of the supply on each rail, counted from the supply pins
-to the worst cell or macro pin. That 2% is the block's own share, and the
-block holds 1.57% on VDD and 1.89% on VSS (runs/signoff_second_pass.rst). The
-analysis feeds each rail at nine points on the block's horizontal centre line,
-on every tenth M9 strap of the rail, which model the parent's grid rather
-than every strap. The drop in the parent's grid down to those points adds to
-the block's, so the parent must budget its own drop on top of it and reach
-the block's M9 straps at least as densely.
-
-The analysis uses 1.2 mW for each active 256x64 macro and 0.7 mW for each
-active 256x32 macro, 18.4 mW for all 22, with the standard-cell activity of
-the sustained workload.
-
 Neighbours
 ----------
 
@@ -199,34 +411,254 @@ The AHB system, to the east, must issue word accesses only, accept wait
 states and drive hresetn synchronously to hclk. The test controller drives
 the scan ports from the east edge.
 
-Hand-off views
---------------
+Register map
+------------
 
-The views for chip integration are GDS, LEF, Liberty, the gate-level netlist,
-SPEF and SDC. ``make views`` runs the flow to the finished layout and writes
-them to build/flow/views/base:
+The block decodes a 4 KB window (haddr[11:0]) and takes word accesses only.
+The registers and their reset values are given in "Biratnagar-BIN
+interface", section Registers. The chip's AHB decoder drives hsel for the
+window, and the base address is the chip's choice. An access to a register
+takes several hclk cycles of wait states because it crosses to clk and back.
+
+Resets
+------
+
+Both resets must be asserted at power-up. After that either one can be
+asserted alone, and the two can be released in any order. What each one
+does alone at the ports and registers is given in "Biratnagar-BIN
+interface", section Resets.
 
 .. list-table::
    :header-rows: 1
+   :widths: 12 10 39 39
+
+   * - Reset
+     - Clock
+     - Assertion and release
+     - Behaviour
+   * - rst_n
+     - None at the pin
+     - At any time, with no relation to clk. It must stay low for at least
+       two clk cycles, so that a clk edge samples it cleanly.
+     - Synchronised to clk on both edges. gs_ready and rs_valid change only
+       after clk edges, also when the reset is asserted. The ports close
+       before the logic behind them is reset and open after it leaves reset
+       ("Biratnagar-BIN specification", section Resets).
+   * - hresetn
+     - hclk
+     - On hclk edges, as usual for AHB. It is timed as an AHB input.
+     - Resets the AHB slave and its half of the register bridge. The block
+       answers the first address phase after hresetn rises, and binning
+       goes on.
+
+A register access during a core reset, or in the few cycles after it while
+the register bridge still holds the reset, gets an ERROR response, so
+software must wait or retry after releasing rst_n. Addresses above 0x028
+hold no register and are answered with OKAY even then. With scan_mode high
+the core reset synchroniser is bypassed and rst_n acts directly.
+
+Test
+----
+
+The block has full scan with 8 chains. Chains 0 to 6 are clocked by clk and
+chain 7 by hclk. The two flops of the core reset synchroniser are on no
+chain. The chains are stitched in the layout flow. The RTL ties scan_out low,
+and only the layout netlist has working chains.
+
+The scan flop has only an inverting output. Data therefore inverts at each
+flop, and a chain of odd length delivers its input inverted at scan_out. The
+lengths are those of the fourth run, which shifted a pattern through all
+4,545 scan flops of the final netlist (runs/signoff_fourth_pass.rst). The
+ECO revision has the same chains, and its scan shift passed through all
+4,545 flops with the inversions below (sixth ECO run, runs/eco.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 30 40
+
+   * - Chains
+     - Clock
+     - Flops per chain
+     - At scan_out
+   * - 0 to 5
+     - clk
+     - 635
+     - Inverted
+   * - 6
+     - clk
+     - 632
+     - Not inverted
+   * - 7
+     - hclk
+     - 103
+     - Inverted
+
+scan_en selects shift and drives the test enable of every clock gate.
+scan_mode bypasses the core reset synchroniser, so that rst_n reaches the
+reset sequence directly.
+
+In shift mode both clocks run at 100 MHz (10 ns) from one tester edge and
+scan_mode is held at 1. scan_en is timed as an input in that mode against
+clk, and its paths into the hclk registers are timed from the same budget,
+so the tester may change it between shift and capture. In functional mode
+scan_en and scan_mode must be held at 0.
+
+ECO revision
+------------
+
+``binner_eco`` closes the base's signed-off layout under the next stepping's
+rules, which the first stepping's fast-corner correlation sets
+("Biratnagar-BIN specification", section ECO revision). It is made by a
+script on a copy of the base's database, and only sizes and buffers of the
+logic change. Every limit not listed below is the base's, the port budgets
+among them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Rule
+     - ``binner``
+     - ``binner_eco``
+   * - Hold uncertainty at SS and FF, both modes
+     - 5 ps
+     - 10 ps
+   * - Data slew
+     - 100 ps
+     - 75 ps on data nets, while the frozen clock tree keeps 100 ps
+   * - Hold buffers
+     - At most 8% of the cell area
+     - At most 10% of the cell area
+   * - Changed cells (added, resized or moved)
+     -
+     - At most 3% of the base's 41,417 cells (1,242)
+   * - Frozen
+     -
+     - Macros, pins, clock tree and power grid
+
+The sixth ECO run (commit 0a255e2, runs/eco.rst) is the revision's result.
+The frozen check of ``signoff`` found no change to the ports, pins, pin order,
+outline, clock tree or logic, or to M8, V8 and M9. On the fifth run's
+database, ``make eco-frozen`` found the 22 macros in their places and the
+supply wiring below M8 unchanged, and ``make eco-compare`` wrote the figures
+below, which compare the two revisions at the ECO revision's limits
+(runs/eco_compare.rst); the sixth run's signoff figures equal the fifth's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - ``binner``
+     - ``binner_eco``
+     - Limit of ``binner_eco``
+   * - Changed cells
+     -
+     - 285 (84 added, 190 resized, 11 moved), 0.69%
+     - 3%
+   * - Setup WNS, func SS
+     - +17.0 ps
+     - +16.7 ps
+     - At least 0
+   * - Hold WNS at 10 ps, SS / FF, both modes
+     - +15.4 / -2.5 ps
+     - +15.3 / +2.9 ps
+     - At least 0
+   * - Worst data input slew, SS / FF
+     - 90.0 / 81.2 ps
+     - 70.8 / 64.7 ps
+     - 75 ps
+   * - Data input pins over 75 ps, SS
+     - 147
+     - 0
+     - None
+   * - Hold buffers, share of the cell area
+     - 3.93%
+     - 3.97% (2,966 cells)
+     - 10%
+
+The ``signoff`` run passed 27 checks on the revision, routing, DRC, LVS,
+frozen, goals and slack among them, and gave SIGNOFF OPEN, so the revision
+is not signed off. One item stands open in signoff/pending:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 50 34
+
+   * - Item
+     - Finding
+     - State
+   * - Electrical (a ``tool:`` row)
+     - The timer of ``signoff`` applies the 75 ps data-path limit to the
+       clock network's pins as well. It flags the inputs of five buffers of
+       the frozen trunk, up to 86.6 ps at SS (clock_spine_west/A), which are
+       within the base's 100 ps.
+     - ``make data-slew`` checks the data nets in its place and found no
+       data input pin over 75 ps (worst 70.8 ps at SS, fifth ECO run)
+
+The routing and DRC markers of the fifth ECO run, six corner-spacing
+violations on M3 between wire ends that the ECO routed and held wiring, are
+closed by the corner patches of ``make eco`` in the sixth.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of each revision to a folder of its own,
+build/flow/views/binner for the base and build/flow/views/binner_eco for the
+ECO revision. The cell is ``binner`` in both, so the file names are the same.
+A revision's views are written only if its sign-off run read its current
+database, since the parasitics are that run's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
 
    * - File
      - Contents
    * - binner.gds
-     - The streamed layout, with the SRAMs as empty cells, since the kit
-       has no layout for them
+     - The streamed layout, with the SRAMs as empty cells, since the kit has
+       no layout for them
    * - binner.lef
-     - Abstract with pins and obstructions on every layer the block uses
+     - Abstract with the 432 signal pins, the VDD and VSS pins and
+       obstructions on the layers that the block uses
    * - binner_slow.lib, binner_fast.lib
-     - Timing models at the slow and the fast corner, each written in a
-       session of its own
+     - Timing models at SS and FF, each written in a session of its own,
+       because with both corners loaded the fast model would take the slow
+       corner's clock-to-output
    * - binner.v
      - Final netlist
-   * - binner.spef
-     - Parasitics of the final layout
+   * - binner_slow.spef, binner_fast.spef
+     - The sign-off run's extraction at SS and at FF
    * - binner_func.sdc, binner_shift.sdc
      - Each mode's constraints as read, with the port budgets resolved
        against the built tree
+   * - readback.txt
+     - The record of ``make views-check``
 
-The timing models are written from constraints/views.sdc, the functional
-clocks with no driving cell at the inputs, since a driving cell would be
-counted into every arc of the model.
+The timing models are written in the functional mode from the sign-off
+run's extraction at their corner, with no driving cell at the inputs and no
+port delay, since the model's arcs stand between the ports and the registers
+and a driving cell would be counted into every arc. The ECO revision's SDC
+carries its 10 ps of hold uncertainty and its 75 ps limit on data nets.
+
+``make views-check`` reads every view back in a session of its own. It
+compares the LEF's and the models' pins with the netlist's ports, the GDS's
+top cell and extent with the die, reads each SPEF onto the database and each
+SDC onto the netlist, and compares the models' setup, hold and
+clock-to-output at every timed port with the block's own timing at the same
+corner, within 1 ps. Both revisions passed, with every port within 0.001 ps
+of the block, on the base's fourth-run database and on the fifth ECO run's
+(``make views-check``).
+
+Two limits of the models must be allowed for at the parent:
+
+- Each clock-to-output arc carries the latest arrival only. The block's
+  earliest clock-to-output is up to 39.0 ps earlier at FF and 71.3 ps at SS
+  (rs_valid, base), so hold at the parent must be timed flat or with that
+  margin.
+- VDD and VSS appear in the models as plain inputs, so a parent netlist
+  written from the models leaves them to be connected by the grid.
+
+The GDS of the base passed signoff's DRC on 65 of the die's 324 windows, with
+the markers of 20 rules that stock blocks break too left unjudged (fourth
+run, runs/signoff_fourth_pass.rst).
