@@ -77,8 +77,8 @@ read none; the cause of that difference was not found.
 Runs
 ----
 
-Five ECO runs were made on the base's database; the fourth and fifth have
-sections of their own below, and the fifth is the revision's best result:
+Six ECO runs were made on the base's database; the fourth, fifth and sixth
+have sections of their own below, and the sixth is the revision's result:
 
 1. In the clean rebuild at commit 0c07ddd (runs/clean_rebuild.rst): SIGNOFF
    FAIL on routing, DRC, LVS and slew, from patches dropped before the
@@ -96,6 +96,9 @@ sections of their own below, and the fifth is the revision's best result:
 5. At commit 4a3ef55, with the corner rounds (section "Fifth run"): SIGNOFF
    OPEN, 6 routing and 3 DRC corner-spacing markers and the trunk's slew
    left, each in signoff/pending.
+6. At commit 0a255e2, with corner patches after the rounds (section "Sixth
+   run: corner patches"): routing and DRC pass, SIGNOFF OPEN on the trunk's
+   slew alone.
 
 Result of the third run
 -----------------------
@@ -295,3 +298,68 @@ databases wrote runs/eco_compare.rst. A second ``signoff run
 signoff/binner_eco.toml --record`` (759 s) gave the same items, SIGNOFF
 OPEN (all that failed stands in signoff/pending), and wrote the revision's
 rows in runs/signoff.csv; the revision is not signed off.
+
+Sixth run: corner patches
+-------------------------
+
+Each of the fifth run's six markers is a pair of wire ends on adjacent M3
+tracks, one end of a net that the ECO routed and one of a held net, whose
+convex corners stand 18 nm apart across the tracks and 0 to 8 nm apart along
+them, under the 20 nm of the corner rule. At least four of the six routed
+ends are patches that the router added beyond a via's enclosure, 2 to 28 nm
+long (the DEF's RECTs of ``net15322``, ``_20938_`` twice and ``net13472``).
+The router sees no convex corner of held special wiring, so its ends land
+there unchecked.
+
+``eco/corner_patch.py`` therefore carries the routed net's end along its
+track past the held net's end, so that the two ends overlap by
+``ECO_PATCH_OVERLAP`` (10 nm) and face each other as parallel edges at the
+18 nm track spacing. The patch is a RECT on the routed net's wire, as the
+router writes its own. Each pass checks the whole die again (the checker of
+eco/corners.tcl) and keeps a patch only where its marker is gone and no new
+violation lies within 0.1 um; a rejected patch would be tried on the other
+net, then left out. The patch was first tried on a copy of the fifth run's
+database, where signoff's routing and drc then failed only for the two
+pending rows that had nothing left under them, and lvs passed.
+
+At commit 0a255e2, ``make -o fix eco`` in its own checkout on a copy of the
+base's database and sign-off run: 8,943 s at 8 threads, slower than the
+fifth run's 6,312 s because it shared the machine with CI and sign-off
+runs. Every line up to the last corner round equals the fifth run's (33, 19,
+11, 11, 13, 11, 13, 14 and 6 markers), and then::
+
+    corner patch: M3 238.8420 68.2430 238.8600 68.2460 routed net15322 M3 (238824, 68233, 238842, 68251)
+    ...
+    corner patch: 6 of 6 corners patched
+    eco corners: 0 corner-spacing violations on the ECO's routed nets, 0 nets to route again; 3 between other nets
+    corner judge: 6 patches kept
+
+The checker's other 64 markers on its 1.87 um grid (3 corner spacing, 42
+end-of-line keep-out, 5 end-of-line spacing, 10 metal spacing, 4 minimum
+width) name no net that the ECO routed and are the same before and after
+the patches; signoff's routing check, which judges the layout on the
+router's own grid, found none of them.
+
+``signoff run signoff/binner_eco.toml --record`` (1,406 s, beside the
+``--release`` run): SIGNOFF OPEN, 27 checks passed, electrical open::
+
+    PASS  routing      5 of 5 items passed, 843 s
+    PASS  drc          3 of 3 items passed, 1389 s
+            note: the deck ran on 65 of the die's 324 windows; --seed draws others
+    OPEN  electrical   7 of 13 items passed, 245 s
+    SIGNOFF OPEN binner_eco (not signed off): 27 passed; open: electrical; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+Its figures equal the fifth run's to the csv's rounding: 285 changed cells
+(84 added, 190 resized, 11 moved, 0.688%), 362 nets rerouted, setup
++16.7 ps at SS, hold +2.9 ps at FF at 10 ps, 236,859 um of wire, IR drop
+1.83% (12.8 mV) and 44.9 mW; runs/signoff.csv is unchanged. The layout picture runs/eco_route.png of this run
+is byte-for-byte the fifth run's at its resolution.
+
+``make own-checks LEVEL=binner_eco`` on this database: scan-shift,
+four-state, clock-report, hold-buffers and vt-share passed, with the fifth
+run's figures. check-floorplan, eco-frozen and data-slew had not finished
+when the machine that ran them stopped, and their logs were lost with it;
+the figures for data nets quoted elsewhere (worst 70.8 ps at SS) are the
+fifth run's. The clean run from a fresh checkout (runs/release.rst) runs
+all of them again.
+

@@ -28,6 +28,7 @@ grt_overflow       grt         --          --         --           1 (11)      -
 clean_rebuild      fix         +17.0       0.0        +2.5 (9)     1 (11)      0 (4)      5,443.7
 eco (third)        eco         +16.0       0.0        +2.9 (12)    --          17 (13)    5,452.8
 eco (fifth)        eco         +16.7       0.0        +2.9 (12)    --          3 (13)     5,452.8
+eco (sixth)        eco         +16.7       0.0        +2.9 (12)    --          0 (4)      5,452.8
 =================  ==========  ==========  =========  ===========  ==========  =========  =================
 
 early_signoff_checks records size, structure, crossings and gate-level simulation on
@@ -63,9 +64,10 @@ of the fourth run, read by ``make grt-overflow`` (runs/grt_overflow.rst).
 (12) FF, both modes, at the ECO revision's 10 ps of hold uncertainty.
 (13) corner-to-corner spacing markers (M2.S.6, M3.S.6) between the ECO's
 routed nets and held wiring, in signoff/pending (runs/eco.rst); M3.S.6 only
-in the fifth run.
+in the fifth run. The sixth run's corner patches closed them.
 
 clean_rebuild is runs/clean_rebuild.rst, ``make signoff`` from a fresh
 checkout, whose base reproduced the fourth run. eco is runs/eco.rst, the
-ECO revision's runs; its fifth run (corner rounds) is the revision's best
-result, SIGNOFF OPEN.
+ECO revision's runs; its sixth run (corner rounds and corner patches) is the
+revision's result, SIGNOFF OPEN on the trunk's slew alone. release is
+runs/release.rst, the ``--release`` runs.
