@@ -359,7 +359,12 @@ is byte-for-byte the fifth run's at its resolution.
 four-state, clock-report, hold-buffers and vt-share passed, with the fifth
 run's figures. check-floorplan, eco-frozen and data-slew had not finished
 when the machine that ran them stopped, and their logs were lost with it;
-the figures for data nets quoted elsewhere (worst 70.8 ps at SS) are the
-fifth run's. The clean run from a fresh checkout (runs/release.rst) runs
-all of them again.
+the figures for data nets were then the fifth run's.
+
+The clean run from a fresh checkout at commit 77f7f7c (runs/release.rst)
+made this revision again: the same corner rounds and six kept patches, the
+same sign-off items (SIGNOFF OPEN on electrical alone, 28 passed, record
+30 of 30) and all eight own checks passed, ``make data-slew`` with no data
+input pin over 75 ps (worst 70.8 ps at SS, 64.7 ps at FF) and ``make
+eco-frozen`` with the 22 macros and the supply wiring below M8 unchanged.
 

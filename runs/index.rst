@@ -29,6 +29,8 @@ clean_rebuild      fix         +17.0       0.0        +2.5 (9)     1 (11)      0
 eco (third)        eco         +16.0       0.0        +2.9 (12)    --          17 (13)    5,452.8
 eco (fifth)        eco         +16.7       0.0        +2.9 (12)    --          3 (13)     5,452.8
 eco (sixth)        eco         +16.7       0.0        +2.9 (12)    --          0 (4)      5,452.8
+release base       fix         +17.0       0.0        +2.5 (9)     1 (11)      0 (4)      5,443.7
+release eco        eco         +16.7       0.0        +2.9 (12)    --          0 (4)      5,452.8
 =================  ==========  ==========  =========  ===========  ==========  =========  =================
 
 early_signoff_checks records size, structure, crossings and gate-level simulation on
@@ -70,4 +72,6 @@ clean_rebuild is runs/clean_rebuild.rst, ``make signoff`` from a fresh
 checkout, whose base reproduced the fourth run. eco is runs/eco.rst, the
 ECO revision's runs; its sixth run (corner rounds and corner patches) is the
 revision's result, SIGNOFF OPEN on the trunk's slew alone. release is
-runs/release.rst, the ``--release`` runs.
+runs/release.rst: ``make signoff`` from a fresh checkout of commit 77f7f7c,
+which rebuilt both revisions with the same figures, and the ``--release``
+runs on its databases.
