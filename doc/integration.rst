@@ -31,12 +31,13 @@ without a change to its floorplan or grid.
    * - ``binner``, the base
      - 5 ps of hold uncertainty, 100 ps of slew, hold buffers at most 8% of
        the cell area
-     - SIGNOFF PASS (fourth run, runs/signoff_fourth_pass.rst)
+     - SIGNOFF PASS (fourth run, runs/signoff_fourth_pass.rst; again in
+       the clean run at commit 77f7f7c, runs/release.rst)
      - The first stepping
    * - ``binner_eco``
      - The next stepping's rules (section `ECO revision`_)
      - SIGNOFF OPEN on one item, a fault of the sign-off timer (sixth ECO
-       run, runs/eco.rst)
+       run, runs/eco.rst; again in the clean run at commit 77f7f7c)
      - The next stepping, whose sign-off rules these are, once it is signed
        off
 
@@ -538,11 +539,12 @@ among them.
 
 The sixth ECO run (commit 0a255e2, runs/eco.rst) is the revision's result.
 The frozen check of ``signoff`` found no change to the ports, pins, pin order,
-outline, clock tree or logic, or to M8, V8 and M9. On the fifth run's
-database, ``make eco-frozen`` found the 22 macros in their places and the
-supply wiring below M8 unchanged, and ``make eco-compare`` wrote the figures
-below, which compare the two revisions at the ECO revision's limits
-(runs/eco_compare.rst); the sixth run's signoff figures equal the fifth's.
+outline, clock tree or logic, or to M8, V8 and M9, and ``make eco-frozen``
+found the 22 macros in their places and the supply wiring below M8
+unchanged (clean run at commit 77f7f7c, runs/release.rst). ``make
+eco-compare`` wrote the figures below on the fifth run's database, whose
+figures the sixth run and the clean run repeat; they compare the two
+revisions at the ECO revision's limits (runs/eco_compare.rst).
 
 .. list-table::
    :header-rows: 1
@@ -594,7 +596,8 @@ is not signed off. One item stands open in signoff/pending:
        the frozen trunk, up to 86.6 ps at SS (clock_spine_west/A), which are
        within the base's 100 ps.
      - ``make data-slew`` checks the data nets in its place and found no
-       data input pin over 75 ps (worst 70.8 ps at SS, fifth ECO run)
+       data input pin over 75 ps (worst 70.8 ps at SS, clean run at commit
+       77f7f7c)
 
 The routing and DRC markers of the fifth ECO run, six corner-spacing
 violations on M3 between wire ends that the ECO routed and held wiring, are
@@ -647,8 +650,8 @@ top cell and extent with the die, reads each SPEF onto the database and each
 SDC onto the netlist, and compares the models' setup, hold and
 clock-to-output at every timed port with the block's own timing at the same
 corner, within 1 ps. Both revisions passed, with every port within 0.001 ps
-of the block, on the base's fourth-run database and on the fifth ECO run's
-(``make views-check``).
+of the block, in the clean run of ``make signoff`` and ``make views
+views-check`` at commit 77f7f7c (runs/release.rst).
 
 Two limits of the models must be allowed for at the parent:
 

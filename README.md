@@ -17,19 +17,21 @@ the next stepping's hold and slew rules.
 ## Targets and results
 
 The base column is the fourth run (runs/signoff_fourth_pass.rst), built at
-commit 7cc7d59 from the RTL frozen at commit b75787d: SIGNOFF PASS, which
-the clean rebuild at commit 0c07ddd reproduced (runs/clean_rebuild.rst) and
-`signoff run --release` passed again at commit 0a255e2
-(runs/release.rst). The ECO column is the sixth ECO run at commit 0a255e2
-(runs/eco.rst): SIGNOFF OPEN, with one item in signoff/pending whose cause
-is the sign-off timer. Each figure is from the run that heads its column
+commit 7cc7d59 from the RTL frozen at commit b75787d: SIGNOFF PASS. The ECO
+column is the sixth ECO run at commit 0a255e2 (runs/eco.rst): SIGNOFF OPEN,
+with one item in signoff/pending whose cause is the sign-off timer. `make
+signoff` from a fresh checkout of commit 77f7f7c with an empty build folder
+rebuilt both revisions with the same figures, to the rounding of
+runs/signoff.csv, and the same verdicts; `signoff run --release` on its
+databases passed the base and failed the ECO revision on that item alone
+(runs/release.rst). Each figure is from the run that heads its column
 unless the cell names another. Slow is SS, fast FF.
 
-| Target | Base limit | `binner` (fourth run, 7cc7d59) | ECO limit | `binner_eco` (sixth ECO run, 0a255e2) |
+| Target | Base limit | `binner` (fourth run, 7cc7d59; rebuilt at 77f7f7c) | ECO limit | `binner_eco` (sixth ECO run, 0a255e2; rebuilt at 77f7f7c) |
 | --- | --- | --- | --- | --- |
 | Setup at 1.0 GHz, 5% OCV, 30 ps uncertainty | WNS >= 0 | func +17.0 ps SS, +176.1 TT, +250.1 FF; shift +719.3 ps SS | WNS >= 0 | func +16.7 ps SS, +176.1 TT, +250.0 FF; shift +718.5 ps SS |
 | Hold | >= 0 at 5 ps uncertainty | +20.4 ps SS, +12.8 TT, +2.5 FF, both modes | >= 0 at 10 ps | +15.3 ps SS, +7.2 TT, +2.9 FF, both modes |
-| Max transition on data nets | 100 ps | worst 90.0 ps at SS | 75 ps | worst data input pin 70.8 ps at SS, 64.7 at FF, none over (`make data-slew`, fifth run); OPEN, a `tool:` row: signoff's timer holds 5 buffer inputs of the frozen trunk, up to 86.6 ps at SS, to the data-path 75 ps |
+| Max transition on data nets | 100 ps | worst 90.0 ps at SS | 75 ps | worst data input pin 70.8 ps at SS, 64.7 at FF, none over (`make data-slew`, clean run at 77f7f7c); OPEN, a `tool:` row: signoff's timer holds 5 buffer inputs of the frozen trunk, up to 86.6 ps at SS, to the data-path 75 ps |
 | Clock-pin slew at TT | 60 ps | worst 42.0 ps | 60 ps | tree frozen, as the base |
 | Port registers around the mean clock arrival | 50 ps | 28.5 ps SS, 26.3 TT, 24.9 FF (clk); 5.3 ps (hclk) | 50 ps | passed (signoff's clocks check) |
 | clk insertion, min / mean / max (extracted) | | SS 387.0 / 415.5 / 530.1 ps, spread 143.1; FF 223.9 / 247.3 / 325.3 ps, spread 101.4 | frozen | frozen: SS 387.5 / 415.6 / 530.1 ps, spread 142.7; FF 223.8 / 247.3 / 325.3 ps, spread 101.5 |
@@ -58,17 +60,19 @@ lines and branches, mutants within the bars), the constraints of both
 modes, the flow to GDS on the designed floorplan with scan chains stitched
 and the planned clock trunk along the strip, and `signoff` with SIGNOFF PASS
 in the fourth run (commit 7cc7d59), in the clean rebuild (commit 0c07ddd,
-4 h 0 min from an empty build folder) and under `--release` (commit
-0a255e2, runs/release.rst). Its own checks pass (scan shift through every
+runs/clean_rebuild.rst), in the clean run of `make signoff` at commit
+77f7f7c and under `--release` on that run's database, with the locked
+limits compared (runs/release.rst). Its own checks pass (scan shift through every
 chain of the final netlist, the four-state reset check, hold buffers, SLVT
 share, the floorplan check and the clock report) except `grt-overflow`
 below. Its views are written and read back (`make views-check`
-on the fourth run's database, every port of the models within 0.001 ps of
+in the clean run at 77f7f7c, every port of the models within 0.001 ps of
 the block's own timing).
 
 Open at the base:
 
-- Global route's overflow, measured on the fourth run's database: one gcell
+- Global route's overflow, measured on the fourth run's database and again in the
+  clean run at commit 77f7f7c: one gcell
   edge over capacity by 1 (capacity 19, usage 20) at (163.0, 65.0) um, where
   the slew step's rerouted scan-enable net crosses the broadcast clock gates'
   clock nets. Three attempts left the same edge (runs/grt_overflow.rst), and
@@ -90,18 +94,19 @@ so with propagated clocks it holds the frozen trunk's five buffer inputs,
 up to 86.6 ps at SS and within the base's 100 ps, to the 75 ps that the
 constraints set on data paths only. The project's own `make data-slew`
 stands in for the data nets and found none over 75 ps (worst 70.8 ps at
-SS). Of its own checks on the sixth run's database, scan shift, four-state,
-clock report, hold buffers and SLVT share passed; the floorplan, frozen and
-data-slew checks did not finish before the machine running them stopped, so
-the data-slew figure above is the fifth run's. Its views were read back on
-the fifth run's database, every port within 0.001 ps. The before-and-after table is runs/eco_compare.rst.
+SS). The clean run at commit 77f7f7c made the revision again, line for
+line, with the same verdict; all eight of its own checks passed there, and
+its views were written and read back, every port within 0.001 ps
+(runs/release.rst). signoff 1.6d, tried again on the trunk's slew, gives
+the same five pins. The before-and-after table is runs/eco_compare.rst.
 
 Across the project:
 
 - `.ci/run` runs `make ci` with two jobs, the flow beside signoff's bench.
-  From clean clones with an empty HOME it took 1,245 s and 1,212 s (20.7 and
-  20.2 minutes) at commit 0a255e2 with its CI change, each beside other
-  8-thread runs; the 20-minute aim is not shown met on a quiet machine.
+  From a clean clone of commit 0ce0528 with an empty HOME, on a 15-core
+  machine with nothing else running, it passed in 537 s (9.0 minutes),
+  within the 20-minute aim; earlier clean clones beside other 8-thread runs
+  took 1,245 s and 1,212 s.
 - The repeater step of `make fix` (flow/eco_buffer.tcl) is a no-op on the
   signed-off block; on the first trunk route its detailed routing did not
   finish (runs/clock_tree.rst).
@@ -119,19 +124,29 @@ at the ports tells them from the design.
 
 ## Release
 
-Release 1.0 is not made, and no commit is tagged v1.0. It needs both
-revisions to pass `signoff run --release`, with nothing open, and then a
-`make signoff` from a fresh checkout of the release commit with an empty
-build folder. The base passed `--release` (commit 0a255e2, 1,107 s). The
-ECO revision's `--release` on the sixth run's database failed on
-electrical alone, the trunk's slew of the `tool:` row, with 28 checks
-passed (runs/release.rst). A release bar of the command that cannot be met
-without changing the frozen clock tree therefore blocks the release until
-signoff's timer applies a clock-path limit to propagated clocks. The last
-whole `make signoff` from a fresh checkout is the clean rebuild at commit
-0c07ddd (4 h 0 min, runs/clean_rebuild.rst), which ran before the ECO's
-later fixes; `make signoff` has not been run end to end on the ECO's
-current scripts.
+Release 1.0 is not made, and no commit is tagged v1.0. Its candidate is
+commit 77f7f7c, the build inputs of every later commit so far being the
+same. `make signoff` from a fresh checkout of it, with an empty build
+folder and an empty HOME at the pinned 8 threads, took 9,222 s (2 h 34 min)
+and rebuilt both revisions with the figures of the table above: the base
+SIGNOFF PASS, the ECO revision SIGNOFF OPEN on its `tool:` row, every own
+check passed but the base's `grt-overflow`, and `make views views-check`
+passed on both (runs/release.rst). `signoff run --release` on those
+databases, with the locked limits compared, gave:
+
+| Revision | `--release` | Time |
+| --- | --- | --- |
+| `binner` | SIGNOFF PASS, 29 passed | 654 s |
+| `binner_eco` | SIGNOFF FAIL, 29 passed, electrical failed: the frozen trunk's five buffer inputs against the data-path 75 ps (the `tool:` row) | 654 s |
+
+Two items stand between the candidate and a release:
+
+- The ECO revision's trunk slew. The release bar cannot be met without
+  changing the frozen clock tree, so it waits on signoff's timer applying a
+  clock-path limit to propagated clocks.
+- The base's `grt-overflow`, one gcell edge over by one after global route's
+  slew step, a miss of the target "no overflow" (runs/grt_overflow.rst),
+  which makes `make signoff` end with `signoff: failed: binner-own`.
 
 ## Tools
 
