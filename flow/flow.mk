@@ -95,15 +95,25 @@ cts: place
 # each net with an input pin over GRT_SLEW_LIMIT ps of slew (either corner,
 # global-route parasitics; the 100 ps limit less the flow's SLEW_MARGIN, which
 # the routed wires need) gets a repeater of GRT_SLEW_BUFFER
-# (flow/grt_slew.tcl), and the stage's database is then checked afresh
-# (flow/grt_slew_check.tcl). These settings go to global route alone, so that
-# changing them leaves the clock tree standing.
+# (flow/grt_slew.tcl), again on a repeater's own net up to GRT_SLEW_PASSES
+# times, and the stage's database is then checked afresh
+# (flow/grt_slew_check.tcl). The repeaters are of the fastest flavour, since
+# they sit on the scan-enable tree into the clock gates, whose setup they
+# lengthen. Before the full route, the region GRT_RESERVE_REGION keeps a
+# reserve on the horizontal layers (flow/grt_reserve.tcl): without it the
+# increment after hold repair left one gcell edge there a track over its
+# capacity (runs/grt_overflow.rst). These settings go to global route alone,
+# so that changing them leaves the clock tree standing.
 GRT_SLEW_LIMIT ?= 75
-GRT_SLEW_BUFFER ?= BUFx4f_ASAP7_75t_L
-GRT_SETTINGS = GRT_SLEW_LIMIT=$(GRT_SLEW_LIMIT) GRT_SLEW_BUFFER=$(GRT_SLEW_BUFFER)
+GRT_SLEW_BUFFER ?= BUFx4f_ASAP7_75t_SL
+GRT_SLEW_PASSES ?= 3
+GRT_RESERVE_REGION ?= 155 62 172 68
+GRT_RESERVE_ADJUSTMENT ?= 0.35
+GRT_SETTINGS = GRT_SLEW_LIMIT=$(GRT_SLEW_LIMIT) GRT_SLEW_BUFFER=$(GRT_SLEW_BUFFER) GRT_SLEW_PASSES=$(GRT_SLEW_PASSES) \
+  GRT_RESERVE_REGION="$(GRT_RESERVE_REGION)" GRT_RESERVE_ADJUSTMENT=$(GRT_RESERVE_ADJUSTMENT)
 GRT_CHECK = $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/grt_slew_check.tcl RUN_LOG_NAME_STEM=5_1_grt_slew_check GRT_SLEW_LIMIT=$(GRT_SLEW_LIMIT)
 grt: cts
-	$(call flow_stage,grt,cts,$(BACKEND_CONFIG) $(addprefix $(FLOW_DIR)/,grt_slew.tcl grt_slew_check.tcl repeater.tcl),POST_GLOBAL_ROUTE_TCL=$(FLOW_DIR)/grt_slew.tcl do-5_1_grt,5_1_grt.odb,,$(GRT_SETTINGS),$(GRT_CHECK))
+	$(call flow_stage,grt,cts,$(BACKEND_CONFIG) $(addprefix $(FLOW_DIR)/,grt_reserve.tcl grt_slew.tcl grt_slew_check.tcl repeater.tcl),PRE_GLOBAL_ROUTE_TCL=$(FLOW_DIR)/grt_reserve.tcl POST_GLOBAL_ROUTE_TCL=$(FLOW_DIR)/grt_slew.tcl do-5_1_grt,5_1_grt.odb,,$(GRT_SETTINGS),$(GRT_CHECK))
 
 route: grt
 	$(call flow_stage,route,grt,$(BACKEND_CONFIG),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route.odb)

@@ -13,22 +13,24 @@
 
 source [file join [file dirname [file normalize [info script]]] repeater.tcl]
 
-set before [repeater_slow_pins $::env(GRT_SLEW_LIMIT)]
-repeater_report "grt slew before" $before
-if {[dict size $before]} {
+# A repeater's own net can still be slow, so the step runs again on the
+# nets that remain over the limit, up to GRT_SLEW_PASSES times.
+set total 0
+for {set pass 1} {$pass <= $::env(GRT_SLEW_PASSES)} {incr pass} {
+  set before [repeater_slow_pins $::env(GRT_SLEW_LIMIT)]
+  repeater_report "grt slew pass $pass" $before
+  if {![dict size $before]} break
   # The new nets are globally routed incrementally, with the router's stop
-  # on congestion turned off. On the trunk's netlist that stop came (GRT-0116)
-  # whenever a net was changed after the stage's last increment, also by
-  # repair_design itself, while an increment that changed no net found
-  # none; splitting a net adds no crossing, so the stop is taken for the
-  # router's own bookkeeping of released resources. Its warning is reported.
+  # on congestion turned off; an overflow is marked in the database and
+  # judged by `make grt-overflow`. The router's warning is reported.
   global_route -start_incremental
-  repeater_insert $before $::env(GRT_SLEW_BUFFER) grt_slew_buffer "grt slew"
+  repeater_insert $before $::env(GRT_SLEW_BUFFER) grt_slew_buffer_$pass "grt slew pass $pass"
   tee -variable route_output {global_route -end_incremental -allow_congestion}
   if {[string match "*GRT-0115*" $route_output]} {
-    puts "grt slew: the incremental route of the repeaters' nets ends with the router's congestion warning (GRT-0115)"
+    puts "grt slew: pass $pass ends with the router's congestion warning (GRT-0115)"
   }
   estimate_parasitics -global_routing
-  write_guides $::env(RESULTS_DIR)/route.guide
+  incr total [dict size $before]
 }
-puts "grt slew: [dict size $before] nets over $::env(GRT_SLEW_LIMIT) ps got a repeater"
+write_guides $::env(RESULTS_DIR)/route.guide
+puts "grt slew: $total repeaters in [expr {$pass - 1}] passes"
