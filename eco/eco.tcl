@@ -72,11 +72,13 @@ proc restore {inst master} {
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 
+# resized cells whose new cell has other pin shapes: a cell of another name,
+# whatever its width (eco/sizing.tcl, sizing_footprint)
 proc widened {} {
   set found {}
   dict for {name before} $::resized {
     set inst [[ord::get_db_block] findInst $name]
-    if {[[$inst getMaster] getWidth] != [[[ord::get_db] findMaster $before] getWidth]} {
+    if {[sizing_footprint [$inst getMaster]] ne [sizing_footprint [[ord::get_db] findMaster $before]]} {
       lappend found $inst
     }
   }
@@ -240,7 +242,7 @@ proc destroy_wires {net} {
 foreach net_name [dict keys $touched] {
   destroy_wires [$block findNet $net_name]
 }
-puts [format "eco: %d cells resized (%d wider), %d repeaters, %d hold buffers, %d cells of the start moved, %d nets rewired" \
+puts [format "eco: %d cells resized (%d to another footprint), %d repeaters, %d hold buffers, %d cells of the start moved, %d nets rewired" \
   [dict size $resized] [llength [widened]] [llength $added] [llength $hold_buffers] $moved [dict size $touched]]
 
 # the nets without wires, which the router alone routes

@@ -1,15 +1,16 @@
 # Slew that the route of the ECO left over its limit, mended by flavour swaps
 # that move no wire: on the filled database (eco/finish.tcl), with the
 # flow's extraction of it, each net that has a pin over ECO_POLISH_SLEW ps
-# (its driver's output included) gets a faster flavour of its driver of the
-# same width, the first that brings the net under that figure without a new
+# (its driver's output included) gets a faster flavour of its driver's own
+# cell, the first that brings the net under that figure without a new
 # hold endpoint below zero or setup below zero. Rerouted nets get their wires
 # only at the route, so a new repeater that drives a long net, or a held net
 # that gained a neighbour, is first seen here. Registers and clock gates keep
 # their cells (eco/sizing.tcl).
 # With ECO_POLISH_WIDEN = 1, a driver that no flavour mends is given a larger
-# drive (eco/sizing.tcl), legalised with every other cell locked, and its
-# nets lose their wires: the database is then written as ECO_POLISH_EDIT,
+# drive (eco/sizing.tcl); a cell of another name, even of the same width,
+# has other pin shapes, so it is legalised with every other cell locked, and
+# its nets lose their wires: the database is then written as ECO_POLISH_EDIT,
 # with its DEF and the nets to route in ECO_POLISH_NETS, for another route
 # round (eco/eco.mk). Otherwise, and when nothing was widened, the database is
 # written as ECO_OUTPUT and ECO_POLISH_NETS is left empty.
@@ -81,7 +82,7 @@ foreach entry [lsort -real -decreasing -index 1 $slow] {
   set candidates {}
   foreach candidate [sizing_like_masters $original] {
     lassign $candidate master width candidate_rank
-    if {$width == [$original getWidth] && $candidate_rank > $rank} {
+    if {[sizing_footprint $master] eq [sizing_footprint $original] && $candidate_rank > $rank} {
       lappend candidates [list $master $candidate_rank]
     }
   }
@@ -105,7 +106,7 @@ foreach entry [lsort -real -decreasing -index 1 $slow] {
       sizing_swap $inst $original
       set kept ""
     }
-    if {$kept ne "" && [$kept getWidth] != [$original getWidth]} {
+    if {$kept ne "" && [sizing_footprint $kept] ne [sizing_footprint $original]} {
       lappend widened $inst
     }
   }

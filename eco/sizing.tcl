@@ -15,6 +15,14 @@ proc sizing_net_slew {net} {
 }
 
 # flavour rank: R 0, L 1, SL 2
+# a cell's name without its threshold-voltage flavour: the flavours of one
+# name share their layout and pin shapes, and cells of another name do not,
+# even of the same width (BUFx4f and BUFx5 both take six sites)
+proc sizing_footprint {master} {
+  regsub {_ASAP7_75t_(R|L|SL)$} [$master getName] {} stem
+  return $stem
+}
+
 proc sizing_flavour_rank {master} {
   regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavour
   return [dict get {R 0 L 1 SL 2} $flavour]
