@@ -3,8 +3,8 @@ Biratnagar-BIN integration notes
 
 Biratnagar-BIN is delivered as one flat hard block, ``binner``, built on the
 ASAP7 kit. It is a strip with an aspect ratio of 4.5:1 that holds 22 SRAM
-macros in one row on its centre line and 41,417 standard cells without taps
-and fill (fourth run, runs/signoff_fourth_pass.rst). Geometry setup lies on
+macros in one row on its centre line and 41,260 standard cells without taps
+and fill (clean run at commit 2f44d4e, runs/release.rst). Geometry setup lies on
 its north long edge and the rasterizer on its south long edge. AHB-Lite and
 scan come in on the east short edge. The core clock clk runs at 1.0 GHz and
 the AHB clock hclk at 500 MHz.
@@ -31,20 +31,22 @@ without a change to its floorplan or grid.
    * - ``binner``, the base
      - 5 ps of hold uncertainty, 100 ps of slew, hold buffers at most 8% of
        the cell area
-     - SIGNOFF PASS (fourth run, runs/signoff_fourth_pass.rst; again in
-       the clean run at commit 77f7f7c, runs/release.rst)
+     - SIGNOFF PASS (clean run of ``make signoff`` at commit 2f44d4e,
+       runs/release.rst; earlier the fourth run and the clean run at commit
+       77f7f7c)
      - The first stepping
    * - ``binner_eco``
      - The next stepping's rules (section `ECO revision`_)
-     - SIGNOFF OPEN on one item, a fault of the sign-off timer (sixth ECO
-       run, runs/eco.rst; again in the clean run at commit 77f7f7c)
+     - SIGNOFF OPEN, made at commit 5a242f1 on the base of commit
+       2f44d4e (runs/release.rst); its one open item is a fault of the
+       sign-off timer
      - The next stepping, whose sign-off rules these are, once it is signed
        off
 
 Only SIGNOFF PASS from ``signoff`` counts as signed off. The base cannot be
 signed off under the next stepping's rules, because it misses hold at 10 ps
-of uncertainty by 2.5 ps at FF and has 147 data input pins over 75 ps at SS
-(runs/eco_compare.rst).
+of uncertainty at FF and has data input pins over 75 ps at SS (runs/eco_compare.rst,
+on the fourth run's database).
 
 Outline and pins
 ----------------
@@ -190,22 +192,18 @@ are therefore estimates.
      - Rail
      - Drop in the block (estimate)
      - Left to the parent
-   * - ``binner``, fourth run (runs/signoff_fourth_pass.rst)
+   * - ``binner``, clean run at commit 2f44d4e (runs/release.rst)
      - Worse rail
-     - 1.83% (12.8 mV)
-     - 0.17% (1.2 mV)
-   * - ``binner_eco``, sixth ECO run (runs/eco.rst)
-     - VDD
-     - 1.66% (11.6 mV)
-     - 0.34% (2.4 mV)
-   * - ``binner_eco``, sixth ECO run (runs/eco.rst)
-     - VSS
-     - 1.83% (12.8 mV)
-     - 0.17% (1.2 mV)
+     - 1.76% (12.3 mV)
+     - 0.24% (1.7 mV)
+   * - ``binner_eco``, commit 5a242f1 (runs/release.rst)
+     - Worse rail
+     - 1.76% (12.3 mV)
+     - 2% less the drop in the block
 
-The fourth run records the worse rail only. Both revisions draw 44.9 mW on
-the workload, 21.5 mW of it in the macros and 9.3 mW in the clock tree
-(estimate, fourth run and sixth ECO run).
+Both runs record the worse rail only. The base draws 44.8 mW on the
+workload, 21.5 mW of it in the macros and 9.3 mW in the clock tree, and the
+ECO revision 44.8 mW (estimates).
 
 Clocks
 ------
@@ -223,11 +221,10 @@ tree of its own ("Biratnagar-BIN specification", section Clock tree). The
 ECO revision keeps the base's tree unchanged.
 
 The insertion delays below are from ``make clock-report`` on each sign-off
-run's extraction, for the base in the fourth run
-(runs/signoff_fourth_pass.rst) and for the ECO revision in the project's
-checks of its sixth run (runs/eco.rst). They are the late arrival at the register
-clock pins, with the 5% derate. The report was not run at TT, and the fourth
-run records hclk at SS only.
+run's extraction, for the base in the clean run at commit 2f44d4e and for
+the ECO revision at commit 5a242f1 (runs/release.rst). They are the late
+arrival at the register clock pins, with the 5% derate. The report was not
+run at TT.
 
 .. list-table::
    :header-rows: 1
@@ -241,27 +238,27 @@ run records hclk at SS only.
      - Spread (ps)
    * - clk
      - SS
-     - 387.0 / 415.5 / 530.1
-     - 143.1
-     - 387.5 / 415.6 / 530.1
-     - 142.7
+     - 388.2 / 413.0 / 510.5
+     - 122.2
+     - 388.6 / 413.1 / 509.8
+     - 121.2
    * - clk
      - FF
-     - 223.9 / 247.3 / 325.3
-     - 101.4
-     - 223.8 / 247.3 / 325.3
-     - 101.5
+     - 223.5 / 245.9 / 310.3
+     - 86.8
+     - 223.5 / 245.9 / 310.0
+     - 86.5
    * - hclk
      - SS
-     - 69.9 / 94.1 / 99.9
-     - 30.0
-     - 70.0 / 94.2 / 99.9
-     - 30.0
+     - 69.8 / 93.9 / 99.7
+     - 29.9
+     - 69.9 / 94.0 / 99.9
+     - 29.9
    * - hclk
      - FF
-     - not recorded
-     -
-     - 40.6 / 55.2 / 59.3
+     - 40.5 / 55.0 / 59.1
+     - 18.6
+     - 40.5 / 55.0 / 59.2
      - 18.7
 
 The port budgets count from signoff's mean arrival of each clock at the
@@ -269,8 +266,8 @@ block's registers. It is taken midway between each register's early and late
 arrival, and is lower than the clock report's mean. The chip must deliver clk
 to the flops of geometry setup and the rasterizer, and hclk to the AHB
 fabric, at this mean arrival. The registers at the clk ports are
-clocked within 28.5 ps of it at every corner (limit 50 ps), and those at the
-hclk ports within 5.3 ps (fourth run).
+clocked within 22.6 ps of it at every corner (limit 50 ps), and those at the
+hclk ports within 5.3 ps (clean run at commit 2f44d4e).
 
 .. list-table::
    :header-rows: 1
@@ -282,27 +279,25 @@ hclk ports within 5.3 ps (fourth run).
      - FF
      - Run
    * - clk, ``binner``
-     - 389.5
-     - 288.5
-     - 232.3
-     - Fourth run at SS, and at TT and FF the base's timing run that the
-       ECO runs start from (runs/eco.rst)
+     - 387.1
+     - 287.0
+     - 231.1
+     - Clean run at commit 2f44d4e
    * - hclk, ``binner``
-     - 87.3
-     - 64.3
-     - 51.4
-     - The base's timing run that the ECO runs start from
-       (runs/eco.rst)
+     - 87.1
+     - 64.1
+     - 51.2
+     - Clean run at commit 2f44d4e
    * - clk, ``binner_eco``
-     - 389.6
-     - 288.6
-     - 232.4
-     - Fifth ECO run (runs/eco.rst)
+     - 387.1
+     - 287.0
+     - 231.1
+     - Commit 5a242f1
    * - hclk, ``binner_eco``
-     - 87.3
-     - 64.3
-     - 51.4
-     - Fifth ECO run (runs/eco.rst)
+     - 87.2
+     - 64.2
+     - 51.3
+     - Commit 5a242f1
 
 The SRAMs take an early clock. Each has a clock buffer of its own, fed from a
 stage of the tree that clocks it before the registers that launch into it,
@@ -326,16 +321,16 @@ ports.
      - Lead, FF (ps)
      - Input hold at 10 ps, SS (ps)
      - Input hold at 10 ps, FF (ps)
-   * - ``binner``, fourth run (runs/signoff_fourth_pass.rst)
-     - 45.5
-     - 15.7
-     - +61.6
-     - -2.5, met at the base's 5 ps
-   * - ``binner_eco``, sixth ECO run (runs/eco.rst)
-     - 45.5
-     - 15.8
-     - +61.6
-     - +3.4
+   * - ``binner``, clean run at commit 2f44d4e (runs/release.rst)
+     - 55.6
+     - 25.8
+     - not run at 10 ps; +65.8 at 5 ps
+     - not run at 10 ps; +5.1 at 5 ps
+   * - ``binner_eco``, commit 5a242f1 (runs/release.rst)
+     - 55.6
+     - 25.9
+     - +60.8
+     - +2.9
 
 Timing at the ports
 -------------------
@@ -532,19 +527,17 @@ among them.
      - At most 10% of the cell area
    * - Changed cells (added, resized or moved)
      -
-     - At most 3% of the base's 41,417 cells (1,242)
+     - At most 3% of the base's 41,260 cells (1,237)
    * - Frozen
      -
      - Macros, pins, clock tree and power grid
 
-The sixth ECO run (commit 0a255e2, runs/eco.rst) is the revision's result.
-The frozen check of ``signoff`` found no change to the ports, pins, pin order,
-outline, clock tree or logic, or to M8, V8 and M9, and ``make eco-frozen``
-found the 22 macros in their places and the supply wiring below M8
-unchanged (clean run at commit 77f7f7c, runs/release.rst). ``make
-eco-compare`` wrote the figures below on the fifth run's database, whose
-figures the sixth run and the clean run repeat; they compare the two
-revisions at the ECO revision's limits (runs/eco_compare.rst).
+The revision made at commit 5a242f1 on the base of the clean run at
+commit 2f44d4e is its result (runs/release.rst); the sixth ECO run (commit
+0a255e2, runs/eco.rst) made it on the fourth run's base. signoff's frozen
+check compares ports, pins, pin order, outline, clock tree, logic and M8,
+V8 and M9 with the base, and ``make eco-frozen`` the 22 macros' places and
+the supply wiring below M8.
 
 .. list-table::
    :header-rows: 1
@@ -556,32 +549,27 @@ revisions at the ECO revision's limits (runs/eco_compare.rst).
      - Limit of ``binner_eco``
    * - Changed cells
      -
-     - 285 (84 added, 190 resized, 11 moved), 0.69%
+     - 286 (97 added, 179 resized, 10 moved), 0.69%
      - 3%
    * - Setup WNS, func SS
-     - +17.0 ps
-     - +16.7 ps
+     - +28.9 ps
+     - +13.3 ps
      - At least 0
-   * - Hold WNS at 10 ps, SS / FF, both modes
-     - +15.4 / -2.5 ps
-     - +15.3 / +2.9 ps
+   * - Hold WNS, FF, both modes
+     - +4.7 ps at 5 ps of uncertainty
+     - +2.4 ps at 10 ps
      - At least 0
    * - Worst data input slew, SS / FF
-     - 90.0 / 81.2 ps
-     - 70.8 / 64.7 ps
+     - not measured on this base
+     - 71.5 / 70.1 ps
      - 75 ps
-   * - Data input pins over 75 ps, SS
-     - 147
-     - 0
-     - None
    * - Hold buffers, share of the cell area
-     - 3.93%
-     - 3.97% (2,966 cells)
+     - 3.74%
+     - 3.80% (2,839 cells)
      - 10%
 
-The ``signoff`` run passed 27 checks on the revision, routing, DRC, LVS,
-frozen, goals and slack among them, and gave SIGNOFF OPEN, so the revision
-is not signed off. One item stands open in signoff/pending:
+The ``signoff`` run gave SIGNOFF OPEN, so the revision is not signed
+off. The item that stands open in signoff/pending:
 
 .. list-table::
    :header-rows: 1
@@ -592,16 +580,11 @@ is not signed off. One item stands open in signoff/pending:
      - State
    * - Electrical (a ``tool:`` row)
      - The timer of ``signoff`` applies the 75 ps data-path limit to the
-       clock network's pins as well. It flags the inputs of five buffers of
-       the frozen trunk, up to 86.6 ps at SS (clock_spine_west/A), which are
-       within the base's 100 ps.
-     - ``make data-slew`` checks the data nets in its place and found no
-       data input pin over 75 ps (worst 70.8 ps at SS, clean run at commit
-       77f7f7c)
-
-The routing and DRC markers of the fifth ECO run, six corner-spacing
-violations on M3 between wire ends that the ECO routed and held wiring, are
-closed by the corner patches of ``make eco`` in the sixth.
+       clock network's pins as well. It flags inputs of the frozen trunk's
+       buffers, up to 90.9 ps at SS (clock_spine_west/A), which are within
+       the base's 100 ps.
+     - ``make data-slew`` checks the data nets in its place (worst data
+       input pin 71.5 ps at SS, commit 5a242f1)
 
 Hand-off views
 --------------
@@ -649,19 +632,22 @@ compares the LEF's and the models' pins with the netlist's ports, the GDS's
 top cell and extent with the die, reads each SPEF onto the database and each
 SDC onto the netlist, and compares the models' setup, hold and
 clock-to-output at every timed port with the block's own timing at the same
-corner, within 1 ps. Both revisions passed, with every port within 0.001 ps
-of the block, in the clean run of ``make signoff`` and ``make views
-views-check`` at commit 77f7f7c (runs/release.rst).
+corner, within 1 ps. The base passed, with every port within 0.001 ps of
+the block, in the clean run at commit 2f44d4e (runs/release.rst). The ECO
+revision's views were last written and read back, and passed, at commit
+77f7f7c on the fourth run's base; at commit 2f44d4e its views check failed
+on the open net that commit 5a242f1 mends, and they were not written again
+after it.
 
 Two limits of the models must be allowed for at the parent:
 
 - Each clock-to-output arc carries the latest arrival only. The block's
-  earliest clock-to-output is up to 39.0 ps earlier at FF and 71.3 ps at SS
-  (rs_valid, base), so hold at the parent must be timed flat or with that
-  margin.
+  earliest clock-to-output is up to 39.6 ps earlier at FF and 72.4 ps at SS
+  (rs_valid, base, clean run at commit 2f44d4e), so hold at the parent must
+  be timed flat or with that margin.
 - VDD and VSS appear in the models as plain inputs, so a parent netlist
   written from the models leaves them to be connected by the grid.
 
 The GDS of the base passed signoff's DRC on 65 of the die's 324 windows, with
-the markers of 20 rules that stock blocks break too left unjudged (fourth
-run, runs/signoff_fourth_pass.rst).
+the markers of 20 rules that stock blocks break too left unjudged (clean run
+at commit 2f44d4e, runs/release.rst).

@@ -368,3 +368,12 @@ same sign-off items (SIGNOFF OPEN on electrical alone, 28 passed, record
 input pin over 75 ps (worst 70.8 ps at SS, 64.7 ps at FF) and ``make
 eco-frozen`` with the 22 macros and the supply wiring below M8 unchanged.
 
+
+Made again on a new base
+------------------------
+
+The base was rebuilt from global route at commit 2f44d4e (a routing reserve,
+runs/grt_overflow.rst). The ECO made on it in that commit's clean run failed
+signoff on one open net, left by the polish step's swap of a repeater to a
+cell with other pin shapes; commit 5a242f1 mends the step, and the revision
+made there is the one that ships. Both are recorded in runs/release.rst.

@@ -31,6 +31,10 @@ eco (fifth)        eco         +16.7       0.0        +2.9 (12)    --          3
 eco (sixth)        eco         +16.7       0.0        +2.9 (12)    --          0 (4)      5,452.8
 release base       fix         +17.0       0.0        +2.5 (9)     1 (11)      0 (4)      5,443.7
 release eco        eco         +16.7       0.0        +2.9 (12)    --          0 (4)      5,452.8
+grt reserve        grt         +20.5       --         +7.5 (9)     0           --         --
+clean base         fix         +28.9       0.0        +4.7 (9)     0 (11)      0 (4)      5,431.4
+clean eco          eco         +13.3       0.0        +2.4 (12)    --          (14)       5,441.1
+eco 5a242f1        eco         +13.3       0.0        +2.4 (12)    --          0 (4)      5,441.1
 =================  ==========  ==========  =========  ===========  ==========  =========  =================
 
 early_signoff_checks records size, structure, crossings and gate-level simulation on
@@ -67,6 +71,9 @@ of the fourth run, read by ``make grt-overflow`` (runs/grt_overflow.rst).
 (13) corner-to-corner spacing markers (M2.S.6, M3.S.6) between the ECO's
 routed nets and held wiring, in signoff/pending (runs/eco.rst); M3.S.6 only
 in the fifth run. The sixth run's corner patches closed them.
+(14) signoff's routing, LVS and parasitics checks failed on one open net,
+the input of a slew repeater that the ECO's polish step had swapped to a
+cell with other pin shapes.
 
 clean_rebuild is runs/clean_rebuild.rst, ``make signoff`` from a fresh
 checkout, whose base reproduced the fourth run. eco is runs/eco.rst, the
@@ -74,4 +81,8 @@ ECO revision's runs; its sixth run (corner rounds and corner patches) is the
 revision's result, SIGNOFF OPEN on the trunk's slew alone. release is
 runs/release.rst: ``make signoff`` from a fresh checkout of commit 77f7f7c,
 which rebuilt both revisions with the same figures, and the ``--release``
-runs on its databases.
+runs on its databases. grt reserve is global route with the routing reserve
+in a scratch variant (runs/grt_overflow.rst). clean base and clean eco are
+``make signoff`` from a fresh checkout of commit 2f44d4e (runs/release.rst),
+and eco 5a242f1 is the ECO revision made again on that base after the polish
+step was mended.

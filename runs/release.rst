@@ -5,8 +5,214 @@ Release 1.0 needs both revisions to pass ``signoff run --release`` (no item
 may stand open in signoff/pending, extra benches do not count, faults marked
 for a release are planted too) and a ``make signoff`` from a fresh checkout
 of the release commit with an empty build folder. This record holds the
-clean run at commit 77f7f7c and the ``--release`` runs on its databases.
-signoff was version 1.6d throughout.
+clean run at commit 2f44d4e, which added the global-route reserve
+(runs/grt_overflow.rst), the ECO revision made again at commit 5a242f1 after
+that run found a fault in the ECO's polish step, and the earlier clean run
+at commit 77f7f7c with the ``--release`` runs on its databases. signoff was
+version 1.6d throughout.
+
+Clean run: ``make signoff`` at commit 2f44d4e
+---------------------------------------------
+
+A fresh clone of commit 2f44d4e with an empty build folder and an empty
+HOME, at the pinned 8 threads on the 15-core machine; for most of the base's
+global route, scratch variants of 4 to 8 threads ran beside it. ``make
+signoff`` took 8,962 s (2 h 29 min) and ended::
+
+    signoff: failed: binner_eco
+
+The base, ``binner``. Global route kept the reserve and ended with no
+overflow marker (runs/grt_overflow.rst); detailed routing went from 11,290
+violations to 0 in seven passes (46 minutes). The fix stage printed::
+
+    hold fix after slow: setup 28.9 ps, hold 15.6 ps
+    hold fix after fast: setup 251.7 ps, hold 4.7 ps
+    hold fix: 53 cells swapped, 0 hold endpoints still below 0 ps, 0 pins over 90 ps
+    eco buffer: no pin over 90 ps, database unchanged
+
+``signoff run signoff/binner.toml``::
+
+    PASS  electrical   13 of 13 items passed, 78 s
+    PASS  slack        36 of 36 items passed, 79 s
+    PASS  lvs          7 of 7 items passed, 149 s
+    PASS  routing      5 of 5 items passed, 229 s
+    PASS  drc          3 of 3 items passed, 295 s
+            note: the deck ran on 65 of the die's 324 windows; --seed draws others
+    PASS  ir           2 of 2 items passed, 304 s
+    PASS  record       29 of 29 items passed, 0 s
+    SIGNOFF PASS binner: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Setup +28.9 ps at SS (u_region_test_3.touched to
+u_setup_input.u_broadcast_gate.u_icg_1/ENA), +175.1 at TT, +252.8 at FF;
+hold +15.2 ps at SS, +10.4 at TT, +4.7 at FF in both modes; worst slew
+90.9 ps at SS (clock_spine_west/A); clock-pin slew 39.5 ps at TT; port
+registers within 22.6 ps of the mean arrival at SS (clk) and 5.3 ps (hclk);
+IR drop 1.76% (12.3 mV); 44.8 mW on the workload; 236,109 um of wire; 41,260
+cells placed without taps and fill. The record check passed within its
+bounds against runs/signoff.csv, which still holds the fourth run's
+figures. All seven own checks passed::
+
+    own check scan-shift: PASS
+    own check four-state: PASS
+    own check clock-report: PASS
+    own check hold-buffers: PASS
+    own check vt-share: PASS
+    own check check-floorplan: PASS
+    own check grt-overflow: PASS
+
+with hold buffers 3.74% of the cell area (2,789 cells), SLVT 10.12%, clk
+insertion at SS 388.2 / 413.0 / 510.5 ps (spread 122.2) and at FF 223.5 /
+245.9 / 310.3 ps (spread 86.8), the latest SRAM clock 55.6 ps (SS) and
+25.8 ps (FF) before the register mean, and SRAM input hold at 5 ps of
+uncertainty +65.8 ps at SS and +5.1 ps at FF.
+
+The ECO revision, ``binner_eco``, failed. ``make eco`` ran eight corner
+rounds (52, 25, 11 and on) and one corner patch, kept by the judge, but
+``signoff run signoff/binner_eco.toml`` gave::
+
+    FAIL  parasitics   0 of 3 items passed, 78 s
+            fail SS: 1 of 42155 loaded nets have no or partial parasitics (unrouted or open?): net15659
+    FAIL  lvs          5 of 7 items passed, 222 s
+            fail shorts: 1 shorts: net15659 to the inside of eco_slew_buffer_021308
+            fail opens: 1 of 42197 nets open: net15659 (eco_slew_buffer_021308/A on M1 at 77.040 72.018 um does not reach _54198_/A)
+    FAIL  routing      3 of 7 items passed, 378 s
+    SIGNOFF FAIL binner_eco (not signed off): 25 passed; failed: routing, lvs, parasitics; open: electrical; not applicable: lock, antenna, rebuilt, levels, faults
+
+The polish step had swapped the ECO's slew repeater eco_slew_buffer_021308
+from BUFx4f_ASAP7_75t_L to BUFx5_ASAP7_75t_SL as a faster flavour of the same
+width and kept its wires; the two cells have other pin shapes, so the routed
+wire missed the new input pin and ran into the cell. Commit 5a242f1 keeps
+wire-keeping swaps within one cell name and reroutes a resize to another
+name. Its own checks passed; they do not trace wires. ``make views
+views-check`` (412 s) passed the base (``views-check binner: PASS``) and
+failed the ECO revision on the same net: ``FAIL binner_slow.spef: 2 drivers
+of nets with a load left without parasitics ... (eco_slew_buffer_021308/A,
+place15668/Y)``, and the same at FF.
+
+The ECO revision at commit 5a242f1
+----------------------------------
+
+In the checkout at commit 5a242f1, with the clean run's build folder copied
+in (every stage up to the fix stage reported its inputs unchanged), ``make
+eco``, ``signoff run signoff/binner_eco.toml`` and ``make own-checks
+LEVEL=binner_eco`` ran one after the other at 8 threads (4230 s in
+all). ``make eco`` printed::
+
+    eco: 179 cells resized (32 to another footprint), 47 repeaters, 50 hold buffers, 10 cells of the start moved, 261 nets rewired
+    eco after slow: setup 10.6 ps, hold 13.6 ps
+    eco after fast: setup 258.0 ps, hold -0.3 ps
+    eco polish: eco_slew_buffer_0_net21299 84.2 -> 66.7 ps, eco_slew_buffer_021308 BUFx4f_ASAP7_75t_L -> BUFx5_ASAP7_75t_SL
+    eco polish: eco_slew_buffer_2_net21301 76.0 -> 66.2 ps, eco_slew_buffer_221310 BUFx4f_ASAP7_75t_L -> BUFx4f_ASAP7_75t_SL
+    eco polish: net15331 at 73.8 ps is left, no faster or larger BUFx16f_ASAP7_75t_SL mends it
+    eco polish: 2 drivers swapped (1 widened), 1 nets left, 0 hold endpoints below zero, setup 10.6 ps
+    eco polish: 1 cells widened or moved, 2 nets to route again
+    eco after slow: setup 10.7 ps, hold 13.6 ps
+    eco after fast: setup 258.0 ps, hold -0.3 ps
+    eco polish: net15331 at 73.8 ps is left, no faster or larger BUFx16f_ASAP7_75t_SL mends it
+    eco polish: 0 drivers swapped (0 widened), 1 nets left, 0 hold endpoints below zero, setup 10.7 ps
+    ...
+    eco after fast: setup 260.2 ps, hold -0.4 ps
+    eco polish: 0 drivers swapped (0 widened), 0 nets left, 0 hold endpoints below zero, setup 13.3 ps
+    eco corners: 1 corner-spacing violations on the ECO's routed nets, 2 nets to route again; 2 between other nets
+    corner patch: 1 of 1 corners patched
+    eco corners: 0 corner-spacing violations on the ECO's routed nets, 0 nets to route again; 2 between other nets
+    corner judge: 1 patches kept
+    corner patch: 1 of 1 corners patched
+    eco corners: 0 corner-spacing violations on the ECO's routed nets, 0 nets to route again; 2 between other nets
+    corner judge: 1 patches kept
+    corner patch: 1 of 1 corners patched
+    eco corners: 0 corner-spacing violations on the ECO's routed nets, 0 nets to route again; 2 between other nets
+    corner judge: 1 patches kept
+
+``signoff run signoff/binner_eco.toml``::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 26 s
+    PASS  size         2 of 2 items passed, 37 s
+    PASS  grid         7 of 7 items passed, 39 s
+    PASS  structure    7 of 7 items passed, 40 s
+    PASS  design       14 of 14 items passed, 56 s
+    PASS  parasitics   3 of 3 items passed, 78 s
+    OPEN  electrical   7 of 13 items passed, 79 s
+            fail slew/func/SS: 2 pins over; worst clock_spine_west/A 0.09091 ns (at most 0.075), clock_spine_east/A 0.07873 ns (at most 0.075) [open: tool: signoff'
+            fail slew/func/TT: 1 pins over; worst clock_spine_west/A 0.0801 ns (at most 0.075) [open: tool: signoff's timer (OpenSTA in OpenROAD) takes a pin's cloc
+            fail slew/func/FF: 1 pins over; worst clock_spine_west/A 0.07529 ns (at most 0.075) [open: tool: signoff's timer (OpenSTA in OpenROAD) takes a pin's clo
+            fail slew/shift/SS: 2 pins over; worst clock_spine_west/A 0.09091 ns (at most 0.075), clock_spine_east/A 0.07873 ns (at most 0.075) [open: tool: signoff
+            fail slew/shift/TT: 1 pins over; worst clock_spine_west/A 0.0801 ns (at most 0.075) [open: tool: signoff's timer (OpenSTA in OpenROAD) takes a pin's clo
+            fail slew/shift/FF: 1 pins over; worst clock_spine_west/A 0.07529 ns (at most 0.075) [open: tool: signoff's timer (OpenSTA in OpenROAD) takes a pin's cl
+    PASS  slack        36 of 36 items passed, 84 s
+    PASS  bench        15 of 15 items passed, 87 s
+    PASS  crossings    9 of 9 items passed, 89 s
+    PASS  equiv        6 of 6 items passed, 91 s
+    PASS  macros       11 of 11 items passed, 92 s
+    PASS  corners      11 of 11 items passed, 95 s
+    PASS  coverage     3 of 3 items passed, 126 s
+    PASS  frozen       9 of 9 items passed, 136 s
+    PASS  gatesim      22 of 22 items passed, 194 s
+    PASS  rtl          6 of 6 items passed, 199 s
+    PASS  lvs          7 of 7 items passed, 215 s
+    PASS  routing      5 of 5 items passed, 271 s
+    PASS  clocks       16 of 16 items passed, 285 s
+    PASS  exceptions   3 of 3 items passed, 285 s
+    PASS  constrained  19 of 19 items passed, 285 s
+    PASS  sdc          23 of 23 items passed, 286 s
+    PASS  power        4 of 4 items passed, 320 s
+    PASS  mutants      2 of 2 items passed, 338 s
+    PASS  drc          3 of 3 items passed, 374 s
+    PASS  ir           2 of 2 items passed, 391 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       30 of 30 items passed, 0 s
+    SIGNOFF OPEN binner_eco (not signed off): 29 passed; open: electrical; not applicable: antenna, rebuilt, levels, faults
+
+Figures: 286 (97 added, 179 resized, 10 moved), 0.69% of the base's 41,260 cells changed, 363 nets
+rerouted; setup +13.3 ps at SS, +174.3 at TT, +254.9 at
+FF; hold at 10 ps of uncertainty +16.3 ps at SS, +8.4 at TT,
++2.4 at FF; IR drop 1.76% (12.3 mV); 44.8 mW; 235,975 um of wire. Own
+checks::
+
+    own check scan-shift: PASS
+    own check four-state: PASS
+    own check clock-report: PASS
+    own check hold-buffers: PASS
+    own check vt-share: PASS
+    own check check-floorplan: PASS
+    own check eco-frozen: PASS
+    own check data-slew: PASS
+
+``--release`` on the clean run's databases
+------------------------------------------
+
+From the checkout at commit 5a242f1, reading the clean run's build folder
+with the locked limits there to compare, at ``-j 7``. The base took 611 s,
+beside ``make eco``::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  lvs          7 of 7 items passed, 108 s
+    PASS  electrical   13 of 13 items passed, 116 s
+    PASS  slack        36 of 36 items passed, 118 s
+    PASS  routing      5 of 5 items passed, 428 s
+    PASS  drc          3 of 3 items passed, 550 s
+    PASS  record       29 of 29 items passed, 0 s
+    SIGNOFF PASS binner: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The ECO revision, after its ``signoff`` run, beside the views, 660 s::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    FAIL  electrical   7 of 13 items passed, 94 s
+    PASS  frozen       9 of 9 items passed, 112 s
+    PASS  routing      5 of 5 items passed, 310 s
+    PASS  drc          3 of 3 items passed, 615 s
+    PASS  record       30 of 30 items passed, 0 s
+    SIGNOFF FAIL binner_eco (not signed off): 29 passed; failed: electrical; not applicable: antenna, rebuilt, levels, faults
+
+Under ``--release`` the ``tool:`` row holds nothing open, so electrical
+fails on the frozen trunk's buffer inputs: clock_spine_west/A 90.9 ps and
+clock_spine_east/A 78.7 ps at SS, clock_spine_west/A 80.1 ps at TT and
+75.3 ps at FF, against the 75 ps that the revision sets on data paths.
 
 Clean run: ``make signoff`` at commit 77f7f7c
 ---------------------------------------------
