@@ -632,12 +632,10 @@ compares the LEF's and the models' pins with the netlist's ports, the GDS's
 top cell and extent with the die, reads each SPEF onto the database and each
 SDC onto the netlist, and compares the models' setup, hold and
 clock-to-output at every timed port with the block's own timing at the same
-corner, within 1 ps. The base passed, with every port within 0.001 ps of
-the block, in the clean run at commit 2f44d4e (runs/release.rst). The ECO
-revision's views were last written and read back, and passed, at commit
-77f7f7c on the fourth run's base; at commit 2f44d4e its views check failed
-on the open net that commit 5a242f1 mends, and they were not written again
-after it.
+corner, within 1 ps. Both revisions passed in ``make views views-check``
+at commit 5a242f1 on the clean run's base (runs/release.rst); at commit
+2f44d4e the ECO revision's check had failed on the open net that commit
+5a242f1 mends.
 
 Two limits of the models must be allowed for at the parent:
 

@@ -209,6 +209,12 @@ The ECO revision, after its ``signoff`` run, beside the views, 660 s::
     PASS  record       30 of 30 items passed, 0 s
     SIGNOFF FAIL binner_eco (not signed off): 29 passed; failed: electrical; not applicable: antenna, rebuilt, levels, faults
 
+``make views views-check`` at commit 5a242f1 then wrote and read back both
+revisions' views in 423 s: ``views-check binner: PASS`` and ``views-check
+binner_eco: PASS``, with no FAIL line. The earliest clock-to-output, which
+the models lack, is up to 39.5 ps (ECO) before the latest at FF and 72.2 ps
+at SS, at rs_valid.
+
 Under ``--release`` the ``tool:`` row holds nothing open, so electrical
 fails on the frozen trunk's buffer inputs: clock_spine_west/A 90.9 ps and
 clock_spine_east/A 78.7 ps at SS, clock_spine_west/A 80.1 ps at TT and

@@ -85,8 +85,9 @@ pin's clock or data slew limit by whether its clock is ideal, so with
 propagated clocks it holds the frozen trunk's buffer inputs, up to 90.9 ps
 at SS and within the base's 100 ps, to the 75 ps that the constraints set
 on data paths only. The project's own `make data-slew` stands in for the
-data nets (worst data input pin 71.5 ps at SS). The ECO revision's
-views were not written again after commit 5a242f1.
+data nets (worst data input pin 71.5 ps at SS). `make views views-check`
+on both revisions at commit 5a242f1 passed (`views-check binner: PASS`,
+`views-check binner_eco: PASS`, 423 s; runs/release.rst).
 
 Across the project:
 
