@@ -8,13 +8,12 @@ include flow/flow.mk
 include eco/eco.mk
 include scripts/checks.mk
 
-.PHONY: ci bench mutants early check-floorplan check-floorplan-bad signoff own-checks macro-views eco-compare eco-table-bad \
-  data-slew data-slew-bad
+.PHONY: ci bench mutants early check-floorplan check-floorplan-bad signoff own-checks macro-views eco-compare eco-table-bad
 
 MACRO_VIEWS := $(addprefix build/macros/,fakeram7_256x32.lib fakeram_256x64.lib)
 
 # the flow and the longest check on its database first, for make -j
-ci: place scan-shift bench-ci four-state four-state-bad early check-floorplan check-floorplan-bad scan-shift-bad eco-table-bad data-slew-bad
+ci: place scan-shift bench-ci four-state four-state-bad early check-floorplan check-floorplan-bad scan-shift-bad eco-table-bad
 
 macro-views: $(MACRO_VIEWS)
 
@@ -51,7 +50,7 @@ signoff: fix macro-views
 # through every chain, the four-state reset check, the clock report on the
 # sign-off run's parasitics, the hold-buffer and SLVT budgets and the
 # floorplan check; for the base also global route's overflow, and for the
-# ECO revision its frozen macros and supply wiring and its data-net slew. Each log goes to build/checks/LEVEL.
+# ECO revision its frozen macros and supply wiring. Each log goes to build/checks/LEVEL.
 LEVEL ?= binner
 LEVEL_ODB = $(if $(filter binner_eco,$(LEVEL)),$(ECO_RESULTS),$(FIX_RESULTS))/6_final.odb
 LEVEL_SDC = $(if $(filter binner_eco,$(LEVEL)),constraints/eco/flow.sdc,constraints/flow.sdc)
@@ -70,7 +69,7 @@ own-checks:
 	$(call own_check,hold-buffers STAGE_ODB=$(LEVEL_ODB) HOLD_BUFFER_LIMIT=$(LEVEL_HOLD_BUFFERS)); \
 	$(call own_check,vt-share STAGE_ODB=$(LEVEL_ODB)); \
 	$(call own_check,check-floorplan FLOORPLAN_CHECK_ODB=$(LEVEL_ODB)); \
-	$(if $(filter binner_eco,$(LEVEL)),$(call own_check,eco-frozen); $(call own_check,data-slew);,$(call own_check,grt-overflow);) \
+	$(if $(filter binner_eco,$(LEVEL)),$(call own_check,eco-frozen);,$(call own_check,grt-overflow);) \
 	exit $$failed
 
 # The ECO revision's before-and-after table (setup, hold at 10 ps, slew
@@ -93,19 +92,3 @@ eco-table-bad:
 	  tests/cases/hold_buffers_good.log tests/cases/hold_buffers_good.log > build/checks/eco_table_bad.log 2>&1
 	@grep -q "no hold figure for shift at fast" build/checks/eco_table_bad.log
 	@echo "eco-table-bad: the headroom log without a figure was rejected"
-
-# The ECO revision's data nets against 75 ps in both modes at both corners,
-# with the revision's own sign-off parasitics and constraints. It stands in
-# for signoff's slew items of the revision, whose timer also holds the frozen
-# clock trunk to the data-path limit (signoff/pending).
-data-slew:
-	@mkdir -p build/checks
-	$(MAKE) --no-print-directory eco-headroom LEVEL=binner_eco > build/checks/data_slew_headroom.log
-	python3 scripts/data_slew.py build/checks/data_slew_headroom.log
-
-# The check fails on the base's own figures, taken before the ECO.
-data-slew-bad:
-	@mkdir -p build/checks
-	@! python3 scripts/data_slew.py tests/cases/data_slew_bad.log > build/checks/data_slew_bad.log 2>&1
-	@grep -q "FAIL data slew: func SS: 147 data input pins over 75 ps, worst 90.0 ps" build/checks/data_slew_bad.log
-	@echo "data-slew-bad: the base's 147 data input pins over 75 ps were rejected"

@@ -1,6 +1,7 @@
 # The clk trunk of the plan: a root buffer below the clk pin at the centre of
 # the north edge, three spine drivers on the strip's centre line (west, centre
-# and east) and a tap buffer in each pin channel of the macro row. Every
+# and east), each behind a branch repeater of its own, and a tap buffer in each
+# pin channel of the macro row. Every
 # register and clock gate of clk hangs on the tap of the channel nearest to it
 # along the strip, and the tree builder builds the local trees below the taps
 # only (CTS_ARGS -clk_nets), so that the trunk is not buffered again. The SRAM
@@ -51,8 +52,16 @@ set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set centre [lindex [lsort -integer -index 1 [lmap x $channels { list $x [expr {abs($x - $pin_x)}] }]] 0 0]
 set root [trunk_buffer clock_trunk_root $centre [expr {$row_top - 2 * [$block getDbUnitsPerMicron]}] $clk]
 
-# spine drivers: the centre channel's own, and one for each side at the mean
-# position of that side's channels
+# spine drivers: the centre channel's own, and one for each side. Each hangs
+# on the root through a branch repeater of its own (clock_branch_SIDE), so that
+# no trunk net spans more than about half the way from the root to a spine.
+# The root alone drove all three spines once: over up to 102 um of wire, the
+# far spine's input saw 90.9 ps of slew at the slow corner (commit 2f44d4e),
+# within the base's 100 ps but not the revision's 75, and the revision keeps
+# the trunk as it is. The centre's branch repeater stands beside the root and
+# keeps the three branches one stage deep alike. The positions set here are
+# first guesses; spines and branch repeaters are placed below, once the taps
+# that carry no sinks are gone.
 set sides [dict create centre [list $centre]]
 dict set sides west [lsearch -all -inline -not [lmap x $channels { expr {$x < $centre ? $x : ""} }] ""]
 dict set sides east [lsearch -all -inline -not [lmap x $channels { expr {$x > $centre ? $x : ""} }] ""]
@@ -60,7 +69,8 @@ set taps {}
 dict for {side xs} $sides {
   set mean [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
   set spine_x [lindex [lsort -real -index 1 [lmap x $xs { list $x [expr {abs($x - $mean)}] }]] 0 0]
-  set spine [trunk_buffer clock_spine_$side $spine_x $centre_y $root]
+  set branch [trunk_buffer clock_branch_$side $centre $centre_y $root]
+  set spine [trunk_buffer clock_spine_$side $spine_x $centre_y $branch]
   foreach x $xs {
     dict set taps $x [trunk_buffer clock_tap_[lsearch $channels $x] $x $centre_y $spine]
   }
@@ -148,13 +158,36 @@ dict for {tap sinks_on_tap} $count {
 }
 
 # a tap with no sinks is removed
+set kept {}
 dict for {channel tap} $taps {
   if {![dict exists $count [$tap getName]]} {
     set buffer [[lindex [lsearch -all -inline -not [lmap iterm [$tap getITerms] { expr {[$iterm isOutputSignal] ? $iterm : ""} }] ""] 0] getInst]
     puts "clock trunk: [$buffer getName] has no sinks and is removed"
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $tap
+  } else {
+    lappend kept $channel
   }
+}
+
+# Each spine driver stands in the channel nearest the middle of its side's
+# remaining taps, so that its farthest tap is as near as the channels allow;
+# at the mean of all the side's channels, a west spine once stood 62 um from
+# its farthest tap, whose input then saw up to 83.6 ps at the slow corner.
+# Each side's branch repeater stands in the channel nearest the midpoint
+# between the root and its spine.
+dict for {side xs} $sides {
+  set own [lsearch -all -inline -not [lmap x $xs { expr {$x in $kept ? $x : ""} }] ""]
+  if {![llength $own]} {
+    error "clock trunk: the $side spine has no taps with sinks"
+  }
+  set spine_x [nearest_channel [expr {([tcl::mathfunc::min {*}$own] + [tcl::mathfunc::max {*}$own]) / 2.0}]]
+  set branch_x [nearest_channel [expr {($centre + $spine_x) / 2.0}]]
+  [$block findInst clock_spine_$side] setLocation [expr {round($spine_x)}] [expr {round($centre_y)}]
+  [$block findInst clock_branch_$side] setLocation [expr {round($branch_x)}] [expr {round($centre_y)}]
+  puts [format "clock trunk: %s spine at x %.1f um, its branch repeater at x %.1f um, taps from %.1f to %.1f um" $side \
+    [expr {$spine_x / double([$block getDbUnitsPerMicron])}] [expr {$branch_x / double([$block getDbUnitsPerMicron])}] \
+    [expr {[tcl::mathfunc::min {*}$own] / double([$block getDbUnitsPerMicron])}] [expr {[tcl::mathfunc::max {*}$own] / double([$block getDbUnitsPerMicron])}]]
 }
 
 # the builder builds below the taps, below every clock gate and on hclk
