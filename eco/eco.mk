@@ -22,9 +22,14 @@ ECO_SETUP_FLOOR ?= 10
 ECO_SLEW_BUFFER ?= BUFx4f_ASAP7_75t_L
 ECO_HOLD_BUFFER ?= BUFx2_ASAP7_75t_R
 ECO_HOLD_BUFFER_DELAY ?= 25
-# routing attempts, and the last pass of each (passes count from 0)
-ECO_ROUTER_ATTEMPTS ?= 3
+# routing attempts, and the last pass of each (passes count from 0). An
+# attempt whose violations name no held net (they lie between the router's own
+# nets, or against the supply straps) is followed by one that runs to
+# ECO_ROUTER_LONG_ITERATION: in the clean run at commit c714b61 the third
+# attempt ended on one such violation, which passes 3 to 5 had kept.
+ECO_ROUTER_ATTEMPTS ?= 4
 ECO_ROUTER_END_ITERATION ?= 5
+ECO_ROUTER_LONG_ITERATION ?= 30
 # slew after the route, mended by flavour swaps (eco/polish.tcl)
 ECO_POLISH_SLEW ?= 72
 # route rounds for the routed nets that the router's checker finds closer to
@@ -34,7 +39,7 @@ ECO_CORNER_ROUNDS ?= 8
 ECO_CHECK_GCELL ?= 1.87
 # overlap of the two wire ends that a corner patch makes (um)
 ECO_PATCH_OVERLAP ?= 0.01
-ECO_SETTINGS = $(ECO_SLEW_TARGET) $(ECO_HOLD_TARGET) $(ECO_SETUP_FLOOR) $(ECO_SLEW_BUFFER) $(ECO_HOLD_BUFFER) $(ECO_HOLD_BUFFER_DELAY) $(ECO_ROUTER_ATTEMPTS) $(ECO_ROUTER_END_ITERATION) $(ECO_POLISH_SLEW) $(ECO_CORNER_ROUNDS) $(ECO_CHECK_GCELL) $(ECO_PATCH_OVERLAP)
+ECO_SETTINGS = $(ECO_SLEW_TARGET) $(ECO_HOLD_TARGET) $(ECO_SETUP_FLOOR) $(ECO_SLEW_BUFFER) $(ECO_HOLD_BUFFER) $(ECO_HOLD_BUFFER_DELAY) $(ECO_ROUTER_ATTEMPTS) $(ECO_ROUTER_END_ITERATION) $(ECO_ROUTER_LONG_ITERATION) $(ECO_POLISH_SLEW) $(ECO_CORNER_ROUNDS) $(ECO_CHECK_GCELL) $(ECO_PATCH_OVERLAP)
 
 ORFS_ECO = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(ECO_VARIANT),$(ORFS))
 eco_hash = { cat $(addprefix $(ECO_DIR)/,eco.tcl sizing.tcl special.py route.tcl finish.tcl polish.tcl corners.tcl corner_patch.py) $(FLOW_DIR)/repeater.tcl $(ECO_SDC_FILES) $(ECO_SPEF) $(FLOW_STAMPS)/fix; \
@@ -63,18 +68,27 @@ eco_step = $(ORFS_ECO) run RUN_SCRIPT=$(ECO_DIR)/$(1).tcl RUN_LOG_NAME_STEM=7_ec
 # One route round on the database $(1).odb (with its DEF), whose nets
 # without wires are listed in $(2): every other net is held as special
 # wiring, the router routes the rest, and held nets that a violation names
-# are routed in the next attempt; the held nets then get their own wiring
-# back, in $(3).odb.
+# are routed in the next attempt, or, where they name none, the next attempt
+# runs more passes; the held nets then get their own wiring back, in
+# $(3).odb.
 eco_route_round = cp $(ECO_RESULTS)/$(2) $(ECO_RESULTS)/$(1)_router_nets.txt && \
+  passes=$(ECO_ROUTER_END_ITERATION); \
   for attempt in $$(seq $(ECO_ROUTER_ATTEMPTS)); do \
     rm -f $(ECO_RESULTS)/7_eco_routed.odb $(ECO_RESULTS)/7_eco_route_held.txt; \
     openroad -python -exit $(ECO_DIR)/special.py hold $(ECO_RESULTS)/$(1).odb $(ECO_RESULTS)/7_eco_held.odb \
       --routed $(ECO_RESULTS)/$(1)_router_nets.txt --def $(ECO_RESULTS)/$(1).def || exit 1; \
     $(call eco_step,route,ECO_HELD=$(ECO_RESULTS)/7_eco_held.odb ECO_ROUTED=$(ECO_RESULTS)/7_eco_routed.odb \
-      ECO_ROUTE_HELD=$(ECO_RESULTS)/7_eco_route_held.txt ECO_ROUTER_END_ITERATION=$(ECO_ROUTER_END_ITERATION)) && break; \
-    test -s $(ECO_RESULTS)/7_eco_route_held.txt || exit 1; \
-    echo "eco: attempt $$attempt left violations, the held nets that they name are routed in the next"; \
-    cat $(ECO_RESULTS)/7_eco_route_held.txt >> $(ECO_RESULTS)/$(1)_router_nets.txt; \
+      ECO_ROUTE_HELD=$(ECO_RESULTS)/7_eco_route_held.txt ECO_ROUTER_END_ITERATION=$$passes) && break; \
+    test -f $(ECO_RESULTS)/7_eco_route_held.txt || exit 1; \
+    if [ -s $(ECO_RESULTS)/7_eco_route_held.txt ]; then \
+      echo "eco: attempt $$attempt left violations, the held nets that they name are routed in the next"; \
+      cat $(ECO_RESULTS)/7_eco_route_held.txt >> $(ECO_RESULTS)/$(1)_router_nets.txt; \
+    elif [ $$passes -lt $(ECO_ROUTER_LONG_ITERATION) ]; then \
+      echo "eco: attempt $$attempt left violations that name no held net, the next runs to pass $(ECO_ROUTER_LONG_ITERATION)"; \
+      passes=$(ECO_ROUTER_LONG_ITERATION); \
+    else \
+      exit 1; \
+    fi; \
   done && \
   test -f $(ECO_RESULTS)/7_eco_routed.odb && \
   openroad -python -exit $(ECO_DIR)/special.py release $(ECO_RESULTS)/7_eco_routed.odb $(ECO_RESULTS)/$(3).odb \
