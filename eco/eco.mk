@@ -25,9 +25,11 @@ ECO_HOLD_BUFFER_DELAY ?= 25
 # routing attempts, and the last pass of each (passes count from 0). An
 # attempt whose violations name no held net (they lie between the router's own
 # nets, or against the supply straps) is followed by one that runs to
-# ECO_ROUTER_LONG_ITERATION: in the clean run at commit c714b61 the third
-# attempt ended on one such violation, which passes 3 to 5 had kept.
-ECO_ROUTER_ATTEMPTS ?= 4
+# ECO_ROUTER_LONG_ITERATION, as do the attempts after it. In the clean run at
+# commit c714b61 the third attempt ended on one violation against a VSS strap
+# that passes 3 to 5 had kept; with 30 passes the fourth moved it onto a held
+# net, which the fifth then routes.
+ECO_ROUTER_ATTEMPTS ?= 6
 ECO_ROUTER_END_ITERATION ?= 5
 ECO_ROUTER_LONG_ITERATION ?= 30
 # slew after the route, mended by flavour swaps (eco/polish.tcl)
