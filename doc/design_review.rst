@@ -125,12 +125,14 @@ a synthesis, layout or sign-off run as its run record in runs/.
        10 ps of hold uncertainty, the long buses are buffered for 75 ps, hold
        repair keeps a margin within the 8% hold-buffer budget, and room is
        left for ECO buffers near the critical logic.
-     - run record runs/eco.rst, sixth ECO run (commit 0a255e2), and
-       ``make eco-compare`` (runs/eco_compare.rst). 285 cells changed (84
-       added, 190 resized, 11 moved), 0.69% of 41,417 against 3%, with hold
-       +2.9 ps at FF at 10 ps; ``make data-slew`` on the fifth run found no
-       data input pin over 75 ps. The revision's sign-off is open on one
-       item in signoff/pending, the trunk's slew, a ``tool:`` row.
+     - run record runs/release.rst, section "The ECO revision at commit
+       1a120cd", on the base of the clean run at commit c714b61: 188 cells changed (50 added, 132 resized, 6 moved), 0.45% against
+       3%, setup +24.4 ps at SS, but hold -0.6 ps at FF at 10 ps on two
+       endpoints and one scan-enable pin at 77.1 ps in shift mode, so the
+       revision's sign-off fails (SIGNOFF FAIL); the 75 ps on the clock
+       trunk holds since commit c714b61 (59.2 ps at SS).
+       Earlier: runs/eco.rst and ``make eco-compare``
+       (runs/eco_compare.rst).
    * - R11
      - A stage budget of 840 ps assumes 50 ps clock-to-q and no clock
        derate. With the scan flop at SS (about 100 ps) and 5% of a 300 ps

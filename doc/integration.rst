@@ -3,8 +3,8 @@ Biratnagar-BIN integration notes
 
 Biratnagar-BIN is delivered as one flat hard block, ``binner``, built on the
 ASAP7 kit. It is a strip with an aspect ratio of 4.5:1 that holds 22 SRAM
-macros in one row on its centre line and 41,260 standard cells without taps
-and fill (clean run at commit 2f44d4e, runs/release.rst). Geometry setup lies on
+macros in one row on its centre line and 41,272 standard cells without taps
+and fill (clean run at commit c714b61, runs/release.rst). Geometry setup lies on
 its north long edge and the rasterizer on its south long edge. AHB-Lite and
 scan come in on the east short edge. The core clock clk runs at 1.0 GHz and
 the AHB clock hclk at 500 MHz.
@@ -31,15 +31,16 @@ without a change to its floorplan or grid.
    * - ``binner``, the base
      - 5 ps of hold uncertainty, 100 ps of slew, hold buffers at most 8% of
        the cell area
-     - SIGNOFF PASS (clean run of ``make signoff`` at commit 2f44d4e,
-       runs/release.rst; earlier the fourth run and the clean run at commit
-       77f7f7c)
+     - SIGNOFF PASS (clean run of ``make signoff`` at commit c714b61,
+       runs/release.rst; earlier the fourth run and the clean runs at
+       commits 77f7f7c and 2f44d4e)
      - The first stepping
    * - ``binner_eco``
      - The next stepping's rules (section `ECO revision`_)
-     - SIGNOFF OPEN, made at commit 5a242f1 on the base of commit
-       2f44d4e (runs/release.rst); its one open item is a fault of the
-       sign-off timer
+     - SIGNOFF FAIL, made at commit 1a120cd on the base of the clean run
+       at commit c714b61 (runs/release.rst): hold at FF misses by 0.6 ps
+       on two endpoints, and one scan-enable pin reaches 77.1 ps at SS in
+       shift mode
      - The next stepping, whose sign-off rules these are, once it is signed
        off
 
@@ -192,18 +193,18 @@ are therefore estimates.
      - Rail
      - Drop in the block (estimate)
      - Left to the parent
-   * - ``binner``, clean run at commit 2f44d4e (runs/release.rst)
+   * - ``binner``, clean run at commit c714b61 (runs/release.rst)
+     - Worse rail (VSS)
+     - 1.74% (12.1 mV)
+     - 0.26% (1.9 mV)
+   * - ``binner_eco``, commit 1a120cd (runs/release.rst)
      - Worse rail
-     - 1.76% (12.3 mV)
-     - 0.24% (1.7 mV)
-   * - ``binner_eco``, commit 5a242f1 (runs/release.rst)
-     - Worse rail
-     - 1.76% (12.3 mV)
+     - 1.74% (12.1 mV)
      - 2% less the drop in the block
 
-Both runs record the worse rail only. The base draws 44.8 mW on the
+The base's VDD rail drops 1.69% (11.8 mV). The base draws 44.7 mW on the
 workload, 21.5 mW of it in the macros and 9.3 mW in the clock tree, and the
-ECO revision 44.8 mW (estimates).
+ECO revision 44.7 mW (estimates).
 
 Clocks
 ------
@@ -221,8 +222,8 @@ tree of its own ("Biratnagar-BIN specification", section Clock tree). The
 ECO revision keeps the base's tree unchanged.
 
 The insertion delays below are from ``make clock-report`` on each sign-off
-run's extraction, for the base in the clean run at commit 2f44d4e and for
-the ECO revision at commit 5a242f1 (runs/release.rst). They are the late
+run's extraction, for the base in the clean run at commit c714b61 and for
+the ECO revision at commit 1a120cd (runs/release.rst). They are the late
 arrival at the register clock pins, with the 5% derate. The report was not
 run at TT.
 
@@ -238,36 +239,36 @@ run at TT.
      - Spread (ps)
    * - clk
      - SS
-     - 388.2 / 413.0 / 510.5
-     - 122.2
-     - 388.6 / 413.1 / 509.8
-     - 121.2
+     - 399.1 / 422.7 / 504.6
+     - 105.5
+     - 393.0 / 419.9 / 504.3
+     - 111.4
    * - clk
      - FF
-     - 223.5 / 245.9 / 310.3
-     - 86.8
-     - 223.5 / 245.9 / 310.0
-     - 86.5
+     - 235.3 / 252.4 / 304.9
+     - 69.7
+     - 231.5 / 250.7 / 304.3
+     - 72.7
    * - hclk
      - SS
-     - 69.8 / 93.9 / 99.7
-     - 29.9
-     - 69.9 / 94.0 / 99.9
-     - 29.9
+     - 69.9 / 94.2 / 99.9
+     - 30.0
+     - 69.9 / 94.2 / 99.9
+     - 30.0
    * - hclk
      - FF
-     - 40.5 / 55.0 / 59.1
-     - 18.6
-     - 40.5 / 55.0 / 59.2
+     - 40.6 / 55.2 / 59.3
      - 18.7
+     - 40.6 / 55.2 / 59.3
+     - 18.8
 
 The port budgets count from signoff's mean arrival of each clock at the
 block's registers. It is taken midway between each register's early and late
 arrival, and is lower than the clock report's mean. The chip must deliver clk
 to the flops of geometry setup and the rasterizer, and hclk to the AHB
 fabric, at this mean arrival. The registers at the clk ports are
-clocked within 22.6 ps of it at every corner (limit 50 ps), and those at the
-hclk ports within 5.3 ps (clean run at commit 2f44d4e).
+clocked within 27.7 ps of it at every corner (limit 50 ps), and those at the
+hclk ports within 5.3 ps (clean run at commit c714b61).
 
 .. list-table::
    :header-rows: 1
@@ -279,33 +280,34 @@ hclk ports within 5.3 ps (clean run at commit 2f44d4e).
      - FF
      - Run
    * - clk, ``binner``
-     - 387.1
-     - 287.0
-     - 231.1
-     - Clean run at commit 2f44d4e
+     - 396.1
+     - 294.2
+     - 237.1
+     - Clean run at commit c714b61
    * - hclk, ``binner``
-     - 87.1
-     - 64.1
-     - 51.2
-     - Clean run at commit 2f44d4e
+     - 87.3
+     - 64.3
+     - 51.4
+     - Clean run at commit c714b61
    * - clk, ``binner_eco``
-     - 387.1
-     - 287.0
-     - 231.1
-     - Commit 5a242f1
+     - 393.4
+     - 292.2
+     - 235.5
+     - Commit 1a120cd
    * - hclk, ``binner_eco``
-     - 87.2
-     - 64.2
-     - 51.3
-     - Commit 5a242f1
+     - 87.4
+     - 64.3
+     - 51.5
+     - Commit 1a120cd
 
 The SRAMs take an early clock. Each has a clock buffer of its own, fed from a
 stage of the tree that clocks it before the registers that launch into it,
 so that the clock rather than a hold buffer on each input covers the SRAM's
-50 ps of input hold. The clock feed of ``u_setup_store.u_sram_0_1`` hangs on
-the west spine while the registers that write it hang on the centre tap, and
-the ECO revision mended the hold at its inputs on the data side, with slower
-cells and hold buffers, since the tree is frozen (runs/eco.rst). The table
+50 ps of input hold. In the clean run at commit c714b61 the clock-tree
+stage put each SRAM 31.1 to 42.3 ps ahead of the registers that launch into
+it at FF, with the estimated wires of that stage (its log's ``macro clock``
+lines); where the routed block leaves less, the ECO revision mends hold at
+the SRAM's inputs on the data side, since the tree is frozen. The table
 gives how far the latest SRAM clock leads the mean of the clk registers, and
 the worst SRAM input hold at the ECO revision's 10 ps of hold uncertainty. The
 SRAMs have only a typical timing view, which is derated by 10% at SS and FF,
@@ -321,16 +323,16 @@ ports.
      - Lead, FF (ps)
      - Input hold at 10 ps, SS (ps)
      - Input hold at 10 ps, FF (ps)
-   * - ``binner``, clean run at commit 2f44d4e (runs/release.rst)
-     - 55.6
-     - 25.8
-     - not run at 10 ps; +65.8 at 5 ps
-     - not run at 10 ps; +5.1 at 5 ps
-   * - ``binner_eco``, commit 5a242f1 (runs/release.rst)
-     - 55.6
-     - 25.9
-     - +60.8
-     - +2.9
+   * - ``binner``, clean run at commit c714b61 (runs/release.rst)
+     - 48.7
+     - 25.4
+     - not run at 10 ps; +63.1 at 5 ps
+     - not run at 10 ps; +8.1 at 5 ps
+   * - ``binner_eco``, commit 1a120cd (runs/release.rst)
+     - 45.9
+     - 23.7
+     - +58.1
+     - -0.2 (fails)
 
 Timing at the ports
 -------------------
@@ -521,23 +523,24 @@ among them.
      - 10 ps
    * - Data slew
      - 100 ps
-     - 75 ps on data nets, while the frozen clock tree keeps 100 ps
+     - 75 ps on data nets; signoff holds the frozen clock network to it
+       as well, and the base's tree meets it (clock trunk inputs up to
+       59.2 ps at SS, clean run at commit c714b61)
    * - Hold buffers
      - At most 8% of the cell area
      - At most 10% of the cell area
    * - Changed cells (added, resized or moved)
      -
-     - At most 3% of the base's 41,260 cells (1,237)
+     - At most 3% of the base's 41,272 cells (1,238)
    * - Frozen
      -
      - Macros, pins, clock tree and power grid
 
-The revision made at commit 5a242f1 on the base of the clean run at
-commit 2f44d4e is its result (runs/release.rst); the sixth ECO run (commit
-0a255e2, runs/eco.rst) made it on the fourth run's base. signoff's frozen
-check compares ports, pins, pin order, outline, clock tree, logic and M8,
-V8 and M9 with the base, and ``make eco-frozen`` the 22 macros' places and
-the supply wiring below M8.
+The revision made at commit 1a120cd on the base of the clean run at
+commit c714b61 is its result (runs/release.rst). signoff's frozen check
+compares ports, pins, pin order, outline, clock tree, logic and M8, V8 and
+M9 with the base, and ``make eco-frozen`` the 22 macros' places and the
+supply wiring below M8.
 
 .. list-table::
    :header-rows: 1
@@ -549,42 +552,33 @@ the supply wiring below M8.
      - Limit of ``binner_eco``
    * - Changed cells
      -
-     - 286 (97 added, 179 resized, 10 moved), 0.69%
+     - 188 (50 added, 132 resized, 6 moved), 0.45%
      - 3%
    * - Setup WNS, func SS
-     - +28.9 ps
-     - +13.3 ps
+     - +27.0 ps
+     - +24.4 ps
      - At least 0
    * - Hold WNS, FF, both modes
-     - +4.7 ps at 5 ps of uncertainty
-     - +2.4 ps at 10 ps
+     - +7.6 ps at 5 ps of uncertainty
+     - -0.6 ps at 10 ps (two endpoints)
      - At least 0
-   * - Worst data input slew, SS / FF
-     - not measured on this base
-     - 71.5 / 70.1 ps
+   * - Worst slew, SS / TT / FF
+     - 88.1 / 82.0 / 84.5 ps
+     - func 71.1 / 65.0 / 66.2 ps; shift 77.1 ps at SS (one scan-enable pin)
      - 75 ps
    * - Hold buffers, share of the cell area
-     - 3.74%
-     - 3.80% (2,839 cells)
+     - 3.87%
+     - 3.87% (2,889 cells)
      - 10%
 
-The ``signoff`` run gave SIGNOFF OPEN, so the revision is not signed
-off. The item that stands open in signoff/pending:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 50 34
-
-   * - Item
-     - Finding
-     - State
-   * - Electrical (a ``tool:`` row)
-     - The timer of ``signoff`` applies the 75 ps data-path limit to the
-       clock network's pins as well. It flags inputs of the frozen trunk's
-       buffers, up to 90.9 ps at SS (clock_spine_west/A), which are within
-       the base's 100 ps.
-     - ``make data-slew`` checks the data nets in its place (worst data
-       input pin 71.5 ps at SS, commit 5a242f1)
+The ``signoff`` run gave SIGNOFF FAIL, so the revision is not signed off.
+It fails hold at FF by 0.57 ps on the scan input of
+u_region_test_1.first_sign_clear[2] (from u_bank_8.address[3]) and by 0.2 ps
+on wd_in[12] of u_setup_store.u_sram_0_1, since the ECO repairs hold to 3 ps
+before its route and the routed wires took more than that; and one clock
+gate's scan-enable input, u_region_test_1.u_first_gate.u_icg_1/SE, reaches
+77.1 ps at SS in shift mode. Until a revision passes, a stepping that needs
+the next stepping's rules has no signed-off layout from this block.
 
 Hand-off views
 --------------
@@ -632,20 +626,23 @@ compares the LEF's and the models' pins with the netlist's ports, the GDS's
 top cell and extent with the die, reads each SPEF onto the database and each
 SDC onto the netlist, and compares the models' setup, hold and
 clock-to-output at every timed port with the block's own timing at the same
-corner, within 1 ps. Both revisions passed in ``make views views-check``
-at commit 5a242f1 on the clean run's base (runs/release.rst); at commit
-2f44d4e the ECO revision's check had failed on the open net that commit
-5a242f1 mends.
+corner, within 1 ps. The base's views passed (``views-check binner: PASS``,
+``make views-binner views-check-binner`` at commit 1a120cd on the clean run's
+base at commit c714b61, runs/release.rst). The ECO revision's views were not
+written, since the revision is not signed off.
 
 Two limits of the models must be allowed for at the parent:
 
 - Each clock-to-output arc carries the latest arrival only. The block's
-  earliest clock-to-output is up to 39.6 ps earlier at FF and 72.4 ps at SS
-  (rs_valid, base, clean run at commit 2f44d4e), so hold at the parent must
+  earliest clock-to-output is up to 39.1 ps earlier at FF and 71.5 ps at SS
+  (rs_valid, base, clean run at commit c714b61), so hold at the parent must
   be timed flat or with that margin.
 - VDD and VSS appear in the models as plain inputs, so a parent netlist
   written from the models leaves them to be connected by the grid.
 
-The GDS of the base passed signoff's DRC on 65 of the die's 324 windows, with
-the markers of 20 rules that stock blocks break too left unjudged (clean run
-at commit 2f44d4e, runs/release.rst).
+The GDS of the base passed signoff's DRC on 65 of the die's 324 windows in
+the clean run at commit c714b61, with the markers of 20 rules that stock
+blocks break too left unjudged, and on six further draws of windows
+(``--seed`` 1 to 6), 134 of the 324 windows in all (runs/release.rst).
+The ECO revision passed signoff's DRC on its own draw of 65 windows
+(commit 1a120cd).

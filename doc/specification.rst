@@ -635,11 +635,17 @@ are routed on M4 to M7.
 
 The trunk runs along the strip on its centre line, through the macro row. A
 root buffer stands in the centre pin channel, below the clk pin; it drives
-three spine buffers on the centre line, one in the centre channel and one for
-each half of the row, placed at the channel nearest the mean position of that
-half's channels. Each spine buffer drives a tap buffer in each pin channel of
-its part of the row, eleven channels in all (a tap that would have no load is
-left out). Each register and clock gate of clk is fed by the tap of the
+three branch repeaters on the centre line, and each branch repeater one spine
+buffer: one in the centre channel and one for each half of the row. A half's
+spine buffer stands in the channel nearest the middle of that half's taps,
+and its branch repeater in the channel nearest the midpoint between the root
+and the spine, so that no trunk wire spans the whole way from the root to a
+spine; the centre's branch repeater stands beside the root and keeps the
+three branches equally deep. Every trunk input stays under the ECO
+revision's 75 ps at every corner, which the revision needs, since it keeps
+the trunk as it is. Each spine buffer drives a tap buffer in each pin channel
+of its part of the row, eleven channels in all (a tap that would have no load
+is left out). Each register and clock gate of clk is fed by the tap of the
 channel nearest to it along the strip.
 
 Clock gates are copied along the trunk. A gate whose registers lie near

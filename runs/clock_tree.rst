@@ -352,3 +352,48 @@ that detailed routing could not clear.
 and hold +2.5 ps (FF), the worst data slew 90.0 ps and the clk registers'
 extracted spread 143.1 ps at SS against 163.8 ps on the builder's tree
 (runs/signoff_fourth_pass.rst). The flow now builds the trunk.
+
+Branch repeaters for the ECO revision's slew
+--------------------------------------------
+
+The ECO revision keeps the clock tree and holds every pin to 75 ps, which
+signoff's timer also applies to the trunk (runs/eco.rst). With the root
+driving the three spines alone, over up to 102 um of wire, the clean run at
+commit 2f44d4e read 90.9 ps at clock_spine_west/A and 78.7 ps at
+clock_spine_east/A at SS after extraction, and earlier runs up to 83.6 ps at
+clock_tap_4/A, the west spine's farthest tap (62 um away, the spine then
+standing at the mean of all its side's channels).
+
+Commit c714b61 puts a branch repeater between the root and each spine, in
+the channel nearest the midpoint, and places each spine in the channel
+nearest the middle of its remaining taps (flow/clock_trunk.tcl). On the same
+placed database the clock-tree stage put the west spine at x 100.0 um (taps
+from 48.2 to 134.3 um) with its repeater at 134.3 um, and the east spine at
+279.7 um (taps from 219.5 to 331.5 um) with its repeater at 219.5 um. Trunk
+input slews at SS with the estimates of global route (the database of the
+stage, the same libraries and constraints, before and after the change):
+
+===============================  ================  ================
+Trunk input                      before (2f44d4e)  after (c714b61)
+===============================  ================  ================
+spine inputs, root net           75.9 ps (east)    --
+branch repeater inputs, root     --                53.1 ps (west)
+spine inputs, branch nets        --                29.2 ps (east)
+west spine's taps                70.6 ps (tap_4)   41.5 ps (tap_1)
+east spine's taps                64.7 ps (tap_10)  63.2 ps (tap_10)
+===============================  ================  ================
+
+The extraction read the old root net 21% over this estimate at the west
+spine (90.9 against 75.2 ps) and the east spine's taps 20% under it (52.1
+against 64.7 ps). The clock-tree stage's balancing ended with the latest
+subtree mean at 428.6 ps (was 429.9) and 435 balancing buffers (was 438),
+global route with no overflow marker, setup +20.1 ps at SS and hold +9.9 ps
+at FF (was +20.5 and +7.5).
+
+In the clean run at commit c714b61 (runs/release.rst), on the base's
+sign-off parasitics, the worst trunk input is clock_branch_west/A at 59.2 ps
+at SS, 52.0 at TT and 49.1 at FF; the worst spine tap is clock_tap_1/A at
+48.7 ps at SS (read with the sign-off run's libraries, SPEF and functional
+constraints in a session of OpenROAD's timer, one corner a session). The
+clk registers' extracted spread fell from 122.2 to 105.5 ps at SS and from
+86.8 to 69.7 ps at FF.

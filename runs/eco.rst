@@ -377,3 +377,17 @@ runs/grt_overflow.rst). The ECO made on it in that commit's clean run failed
 signoff on one open net, left by the polish step's swap of a repeater to a
 cell with other pin shapes; commit 5a242f1 mends the step, and the revision
 made there is the one that ships. Both are recorded in runs/release.rst.
+
+A trunk within the revision's slew
+----------------------------------
+
+Commit c714b61 rebuilt the base's clock trunk with a branch repeater before
+each spine (runs/clock_tree.rst), so that every trunk input lies under 75
+ps at every corner (59.2 ps at SS). signoff's timer, which holds clock pins
+to the revision's data-path limit, then has nothing to flag on the trunk:
+the ``tool:`` row on electrical and the own ``make data-slew`` that stood in
+for it were removed in that commit. On the new base the ECO's first route
+round ended its three attempts on one violation against a VSS strap that
+named no held net, so the step failed (clean run at commit c714b61);
+commits 06aeca0 and 1a120cd follow such an attempt with one of up to 30
+passes and allow six attempts. Both are recorded in runs/release.rst.

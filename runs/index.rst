@@ -35,6 +35,9 @@ grt reserve        grt         +20.5       --         +7.5 (9)     0           -
 clean base         fix         +28.9       0.0        +4.7 (9)     0 (11)      0 (4)      5,431.4
 clean eco          eco         +13.3       0.0        +2.4 (12)    --          (14)       5,441.1
 eco 5a242f1        eco         +13.3       0.0        +2.4 (12)    --          0 (4)      5,441.1
+clean c714b61      fix         +27.0       0.0        +7.6 (9)     0 (11)      0 (4)      5,430.7
+clean c714b61 eco  eco         --          --         --           --          (15)       --
+eco 1a120cd        eco         +24.4       0.0        -0.6 (12)    --          0 (4)      5,436.9
 =================  ==========  ==========  =========  ===========  ==========  =========  =================
 
 early_signoff_checks records size, structure, crossings and gate-level simulation on
@@ -74,6 +77,8 @@ in the fifth run. The sixth run's corner patches closed them.
 (14) signoff's routing, LVS and parasitics checks failed on one open net,
 the input of a slew repeater that the ECO's polish step had swapped to a
 cell with other pin shapes.
+(15) the ECO stage stopped in its route step on one violation that named no
+held net; the revision was not made.
 
 clean_rebuild is runs/clean_rebuild.rst, ``make signoff`` from a fresh
 checkout, whose base reproduced the fourth run. eco is runs/eco.rst, the
@@ -85,4 +90,8 @@ runs on its databases. grt reserve is global route with the routing reserve
 in a scratch variant (runs/grt_overflow.rst). clean base and clean eco are
 ``make signoff`` from a fresh checkout of commit 2f44d4e (runs/release.rst),
 and eco 5a242f1 is the ECO revision made again on that base after the polish
-step was mended.
+step was mended. clean c714b61 is ``make signoff`` from a fresh checkout of
+commit c714b61, whose clock trunk has branch repeaters (runs/release.rst);
+its ECO stage stopped in the route step, and eco 1a120cd is the ECO revision made on that base after the route step was
+given longer attempts: SIGNOFF FAIL on hold at FF and one slew in shift
+mode.

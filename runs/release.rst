@@ -5,11 +5,195 @@ Release 1.0 needs both revisions to pass ``signoff run --release`` (no item
 may stand open in signoff/pending, extra benches do not count, faults marked
 for a release are planted too) and a ``make signoff`` from a fresh checkout
 of the release commit with an empty build folder. This record holds the
-clean run at commit 2f44d4e, which added the global-route reserve
+clean run at commit c714b61, which rebuilt the clock trunk, with the base's
+``--release`` run and views and the ECO revision made on its base at commit
+1a120cd, the clean run at commit 2f44d4e, which added the global-route reserve
 (runs/grt_overflow.rst), the ECO revision made again at commit 5a242f1 after
 that run found a fault in the ECO's polish step, and the earlier clean run
 at commit 77f7f7c with the ``--release`` runs on its databases. signoff was
 version 1.6d throughout.
+
+Clean run: ``make signoff`` at commit c714b61
+---------------------------------------------
+
+Commit c714b61 puts a branch repeater between the clk root and each spine
+and centres each spine on its taps (runs/clock_tree.rst, section "Branch
+repeaters for the ECO revision's slew"), and removes the ``tool:`` row and
+the own data-slew check that stood in for it. A fresh clone with an empty
+build folder and an empty HOME, at the pinned 8 threads; from the base's sign-off
+on, six further DRC draws ran beside it, three at a time (below). ``make
+signoff`` took 7,411 s and ended::
+
+    signoff: failed: eco binner_eco binner_eco-own
+
+The base, ``binner``. The clock-tree stage placed the west spine at x 100.0
+um with its branch repeater at 134.3 um and the east spine at 279.7 um with
+its repeater at 219.5 um. Global route ended with no overflow marker and
+nine slew repeaters in three passes; detailed routing went from 11,711
+violations to 0 in seven passes (56 min 37 s). The fix stage printed::
+
+    hold fix after slow: setup 27.0 ps, hold 21.5 ps
+    hold fix after fast: setup 251.4 ps, hold 7.6 ps
+    hold fix: 54 cells swapped, 0 hold endpoints still below 0 ps, 0 pins over 90 ps
+    eco buffer: no pin over 90 ps, database unchanged
+
+``signoff run signoff/binner.toml``::
+
+    PASS  electrical   13 of 13 items passed, 83 s
+    PASS  slack        36 of 36 items passed, 84 s
+    PASS  lvs          7 of 7 items passed, 170 s
+    PASS  routing      5 of 5 items passed, 263 s
+    PASS  clocks       16 of 16 items passed, 277 s
+    PASS  drc          3 of 3 items passed, 344 s
+            note: the deck ran on 65 of the die's 324 windows; --seed draws others
+    PASS  ir           2 of 2 items passed, 382 s
+    PASS  record       29 of 29 items passed, 0 s
+    SIGNOFF PASS binner: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Setup +27.0 ps at SS (u_region_test_2.touched to
+u_setup_input.u_broadcast_gate.u_icg/ENA), +172.7 at TT, +251.5 at FF, and
++719.1 ps in shift mode at SS; hold +21.5 ps at SS, +12.7 at TT, +7.6 at FF
+in both modes (hwdata[27] at FF); worst slew 88.1 ps at SS (place13643/A, a
+data pin), 82.0 at TT, 84.5 at FF; clock-pin slew 38.9 ps at TT; port
+registers within 27.7 ps of the mean arrival at SS, 20.7 at TT, 16.4 at FF
+(clk) and 5.3 ps (hclk); IR drop 1.74% (12.1 mV on VSS); 44.7 mW on the
+workload, 9.3 mW of it in the clock; 233,689 um of wire; 41,272 cells placed
+without taps and fill; 56.0% utilisation. The record check passed within
+its bounds against runs/signoff.csv (the fourth run's figures). All seven
+own checks passed (scan-shift, four-state, clock-report, hold-buffers,
+vt-share, check-floorplan, grt-overflow), with hold buffers 3.87% of the
+cell area (2,886 cells), SLVT 10.02%, clk insertion at SS 399.1 / 422.7 /
+504.6 ps (spread 105.5) and at FF 235.3 / 252.4 / 304.9 ps (spread 69.7),
+the latest SRAM clock 48.7 ps (SS) and 25.4 ps (FF) before the register
+mean, and SRAM input hold at 5 ps of uncertainty +63.1 ps at SS and +8.1 ps
+at FF.
+
+The trunk's inputs on this base, read with the sign-off run's libraries,
+SPEF and functional constraints in OpenROAD's timer, one corner a session:
+worst clock_branch_west/A 59.2 ps at SS, 52.0 at TT, 49.1 at FF (the root
+net), and clock_tap_1/A 48.7 ps at SS on a spine net.
+
+The ECO revision, ``binner_eco``, was not made. ``make eco`` printed::
+
+    eco: 131 cells resized (21 to another footprint), 47 repeaters, 3 hold buffers, 6 cells of the start moved, 147 nets rewired
+    eco route: 12 violations
+    eco: attempt 1 left violations, the held nets that they name are routed in the next
+    eco route: 2 violations
+    eco: attempt 2 left violations, the held nets that they name are routed in the next
+    eco route: 1 violations
+    Error: route.tcl, 38 eco route: 1 violations, 0 held nets named by them
+
+The third and last attempt kept one violation from pass 3 to pass 5, and it
+named no held net, so there was nothing to release and the step failed;
+the revision's ``signoff`` run then failed for want of its database.
+Commit 06aeca0 follows such an attempt with one of up to 30 passes. The run
+script's ``make views views-check`` started ``make eco`` again; its first
+attempt repeated the figures above (257, 37, 23, 16, 16 and 12 violations)
+and it was stopped.
+
+Further DRC draws on this base. ``signoff run signoff/binner.toml --only
+drc --seed N`` for N = 1 to 6 (``-j 2`` each, 956 to 1,132 s) each passed
+with no judged marker. By the extents of their cut layouts, the seven draws
+together took 134 of the die's 324 windows; the draw favours windows with
+more wires, so they overlap.
+
+``--release`` and views on the clean run's base
+-----------------------------------------------
+
+From the checkout at commit 1a120cd (whose flow files equal c714b61's),
+reading the clean run's build folder with the locked limits there to
+compare, at ``-j 4`` beside ``make eco``, 1,006 s::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 954 s
+    PASS  record       29 of 29 items passed, 0 s
+    SIGNOFF PASS binner: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``signoff run signoff/binner.toml --record`` on the same base (SIGNOFF PASS,
+27 passed) wrote the base's rows of runs/signoff.csv. ``make views-binner
+views-check-binner`` at commit 1a120cd wrote and read back the base's views
+in 216 s: ``views-check binner: PASS``, every compared port within 0.001
+ps; the earliest clock-to-output, which the models lack, is up to 71.5 ps
+before the latest at SS and 39.1 ps at FF (rs_valid).
+
+The ECO revision at commit 1a120cd
+----------------------------------
+
+In the clean run's checkout moved to commit 1a120cd, with its build folder
+(every stage up to the fix stage reported its inputs unchanged), ``make
+eco`` took 4,532 s at 8 threads, for much of it beside other runs. It
+printed::
+
+    eco: 131 cells resized (21 to another footprint), 47 repeaters, 3 hold buffers, 6 cells of the start moved, 147 nets rewired
+    eco route: 12 violations
+    eco: attempt 1 left violations, the held nets that they name are routed in the next
+    eco route: 2 violations
+    eco: attempt 2 left violations, the held nets that they name are routed in the next
+    eco route: 1 violations
+    eco: attempt 3 left violations that name no held net, the next runs to pass 30
+    eco route: 1 violations
+    eco: attempt 4 left violations, the held nets that they name are routed in the next
+    eco route: 0 violations
+    eco polish before: 3 nets over 72 ps, 2 hold endpoints below zero, setup 17.1 ps
+    eco polish: 3 drivers swapped (2 widened), 0 nets left, 2 hold endpoints below zero, setup 17.1 ps
+    ...
+    eco corners: 32 corner-spacing violations on the ECO's routed nets, 60 nets to route again; 4 between other nets
+    ...
+    eco polish: net21068 at 77.1 ps is left, no faster or larger BUFx6f_ASAP7_75t_L mends it
+    eco polish: 0 drivers swapped (0 widened), 1 nets left, 2 hold endpoints below zero, setup 17.4 ps
+    eco corners: 0 corner-spacing violations on the ECO's routed nets, 0 nets to route again; 4 between other nets
+
+The third attempt's one violation was a spacing of the ECO's net
+eco_slew_buffer_34_net21346 to a VSS strap on M3; 30 passes turned it into
+a short with the held net net17805 on M2, which the fifth attempt routed.
+The corner rounds went 32, 13, 5, 4, 2, 1 and 0. The route's new wires left
+two hold endpoints below zero after the ECO had repaired hold to 3 ps, and
+no later step repairs hold.
+
+``signoff run signoff/binner_eco.toml --record``, 526 s::
+
+    FAIL  electrical   12 of 13 items passed, 89 s
+            fail slew/shift/SS: 1 pins over; worst u_region_test_1.u_first_gate.u_icg_1/SE 0.07705 ns (at most 0.075)
+    FAIL  slack        34 of 36 items passed, 93 s
+            fail hold/func/FF: -0.000574 ns (at least 0), u_bank_8.address[3]$_DFF_P_/QN to u_region_test_1.first_sign_clear[2]$_DFF_P_/SI; 2 of 10337 endpoints miss, by 0.000781 ns in all
+            fail hold/shift/FF: -0.000574 ns (at least 0), u_bank_8.address[3]$_DFF_P_/QN to u_region_test_1.first_sign_clear[2]$_DFF_P_/SI; 2 of 15017 endpoints miss, by 0.000781 ns in all
+    PASS  frozen       9 of 9 items passed, 132 s
+    PASS  lvs          7 of 7 items passed, 233 s
+    PASS  routing      5 of 5 items passed, 318 s
+    PASS  drc          3 of 3 items passed, 510 s
+    PASS  ir           2 of 2 items passed, 517 s
+    SIGNOFF FAIL binner_eco (not signed off): 26 passed; failed: slack, electrical; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+Figures: 188 cells changed (50 added, 132 resized, 6 moved; 0.454% by
+signoff's count); setup +24.4 ps at SS, +174.0 at TT, +252.7 at FF, +718.7
+in shift mode at SS; hold at 10 ps of uncertainty +11.5 ps at SS, +2.9 at
+TT, -0.57 at FF; worst slew in the functional mode 71.1 ps at SS (rs_valid);
+port registers within 30.3 ps of the mean arrival at SS (clk); IR drop
+1.74% (12.1 mV); 44.7 mW; 233,681 um of wire; 41,322 cells placed. The
+figures this run wrote to runs/signoff.csv were not kept, since the run
+failed: the file keeps the ECO revision's rows of the run at commit
+5a242f1. Own checks (``make own-checks LEVEL=binner_eco``)::
+
+    own check scan-shift: PASS
+    own check four-state: PASS
+    own check clock-report: FAIL
+    own check hold-buffers: PASS
+    own check vt-share: PASS
+    own check check-floorplan: PASS
+    own check eco-frozen: PASS
+
+The clock report fails on ``fast macro input hold at 10 ps uncertainty:
+worst slack -0.2 ps`` (u_setup_store.u_sram_0_1, wd_in[12]). Hold buffers
+3.87% (2,889 cells), SLVT 10.14%, clk insertion at SS 393.0 / 419.9 / 504.3
+ps (spread 111.4) and at FF 231.5 / 250.7 / 304.3 ps (spread 72.7).
+``--release``, ``make views-binner_eco`` and its check were not run on this
+revision.
+
+At commit 06aeca0 (four attempts, the fourth of up to 30 passes) the same
+``make eco`` had failed after 1,913 s, the fourth attempt ending on the short
+with net17805 described above. The ``signoff --record`` of the revision that
+followed it in the same script read no ECO database, so it wrote only the
+bench figures to that checkout's runs/signoff.csv; that file was not kept.
 
 Clean run: ``make signoff`` at commit 2f44d4e
 ---------------------------------------------

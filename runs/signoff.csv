@@ -12,20 +12,20 @@ binner,bench_sorted_start_ns,63.8
 binner,bench_stall_latency,8
 binner,bench_workload_end_ns,1386.5
 binner,bench_workload_start_ns,63.8
-binner,cell_area_um2,5443.73
+binner,cell_area_um2,5430.66
 binner,core_area_um2,27538.3
 binner,die_area_um2,28471.7
 binner,excepted_endpoints,320
 binner,exceptions,9
-binner,hold_slack_ns,0.002496
+binner,hold_slack_ns,0.007648
 binner,max_delays_ns,1
 binner,period_ns,1
-binner,power_mw,44.8728
+binner,power_mw,44.7272
 binner,rescan_rate_scaled,0.946
-binner,setup_slack_ns,0.016989
+binner,setup_slack_ns,0.027032
 binner,synth_cells,32840
 binner,timed_endpoints,25548
-binner,wire_length_um,237151
+binner,wire_length_um,233689
 binner_eco,bench_accept_rate,0.903
 binner_eco,bench_conflict_cycles,22
 binner_eco,bench_cycles,1666

@@ -12,39 +12,40 @@ Registers sit on AHB-Lite on a 500 MHz clock. The block is one flat level,
 `binner`, and the ECO revision `binner_eco`, which closes the same layout at
 the next stepping's hold and slew rules.
 
-![Routed layout of the base, clean run at commit 2f44d4e](runs/route.png)
+![Routed layout of the base, clean run at commit c714b61](runs/route.png)
 
 ## Targets and results
 
-Both columns come from one build. The base column is the clean run of `make
-signoff` from a fresh checkout of commit 2f44d4e with an empty build folder
-(runs/release.rst): SIGNOFF PASS, every own check passed. The ECO column is
-`make eco` and the revision's `signoff` run at commit 5a242f1 on that run's
-base database (runs/release.rst, section "The ECO revision at commit
-5a242f1"): SIGNOFF OPEN. Slow is SS, fast FF.
+The base column is the clean run of `make signoff` from a fresh checkout of
+commit c714b61 with an empty build folder (runs/release.rst, section "Clean
+run: `make signoff` at commit c714b61"): SIGNOFF PASS, every own check
+passed. That run did not make the ECO revision (its route step stopped on
+one violation); the ECO column is `make eco` and the revision's `signoff`
+run at commit 1a120cd on that run's base database (runs/release.rst, section
+"The ECO revision at commit 1a120cd"): SIGNOFF FAIL, on hold at FF (-0.6 ps, two endpoints) and one scan-enable pin's slew in shift mode (77.1 ps at SS). Slow is SS, fast FF.
 
-| Target | Base limit | `binner` (clean run, 2f44d4e) | ECO limit | `binner_eco` (5a242f1) |
+| Target | Base limit | `binner` (clean run, c714b61) | ECO limit | `binner_eco` (1a120cd) |
 | --- | --- | --- | --- | --- |
-| Setup at 1.0 GHz, 5% OCV, 30 ps uncertainty | WNS >= 0 | func +28.9 ps SS, +175.1 TT, +252.8 FF; shift +718.5 ps SS | WNS >= 0 | func +13.3 ps SS, +174.3 TT, +254.9 FF; shift +718.4 ps SS |
-| Hold | >= 0 at 5 ps uncertainty | +15.2 ps SS, +10.4 TT, +4.7 FF, both modes | >= 0 at 10 ps | +16.3 ps SS, +8.4 TT, +2.4 FF, both modes |
-| Max transition on data nets | 100 ps | worst pin 90.9 ps at SS (a trunk buffer input, clock_spine_west/A) | 75 ps | worst data input pin 71.5 ps at SS, 70.1 at FF, none over (`make data-slew`); OPEN, a `tool:` row: signoff's timer holds the frozen trunk's buffer inputs to the data-path 75 ps: clock_spine_west/A 90.9 ps and clock_spine_east/A 78.7 at SS, clock_spine_west/A 80.1 at TT and 75.3 at FF, both modes |
-| Clock-pin slew at TT | 60 ps | worst 39.5 ps | 60 ps | tree frozen, as the base |
-| Port registers around the mean clock arrival | 50 ps | 22.6 ps SS, 21.1 TT, 19.9 FF (clk); 5.3 ps (hclk) | 50 ps | signoff's clocks check |
-| clk insertion, min / mean / max (extracted) | | SS 388.2 / 413.0 / 510.5 ps, spread 122.2; FF 223.5 / 245.9 / 310.3 ps, spread 86.8 | frozen | SS 388.6 / 413.1 / 509.8 ps, spread 121.2; FF 223.5 / 245.9 / 310.0 ps, spread 86.5 |
-| SRAM input hold (estimate: typical-only SRAM timing) | | at 5 ps of uncertainty: +5.1 ps at FF, +65.8 ps at SS | >= 0 at 10 ps | +2.9 ps at FF, +60.8 ps at SS; latest macro 25.9 ps before the register mean at FF |
-| Hold buffers | <= 8% of cell area | 3.74% (2,789 cells) | <= 10% | 3.80% (2,839 cells) |
-| SLVT share of cells | <= 32% | 10.12% | <= 32% | 10.30% |
-| Cells changed by the ECO | | | <= 3% | 286 (97 added, 179 resized, 10 moved), 0.69% of 41,260; 363 nets rerouted |
+| Setup at 1.0 GHz, 5% OCV, 30 ps uncertainty | WNS >= 0 | func +27.0 ps SS, +172.7 TT, +251.5 FF; shift +719.1 ps SS | WNS >= 0 | func +24.4 ps SS, +174.0 TT, +252.7 FF; shift +718.7 ps SS |
+| Hold | >= 0 at 5 ps uncertainty | +21.5 ps SS, +12.7 TT, +7.6 FF, both modes | >= 0 at 10 ps | +11.5 ps SS, +2.9 TT, **-0.6 ps FF, FAIL** (2 endpoints; u_bank_8.address[3] to u_region_test_1.first_sign_clear[2] SI), both modes |
+| Max transition | 100 ps | worst pin 88.1 ps at SS (place13643/A), 82.0 TT, 84.5 FF; the clock trunk's inputs up to 59.2 ps at SS | 75 ps | func: worst 71.1 ps SS (rs_valid), 65.0 TT, 66.2 FF; shift: **77.1 ps at SS, FAIL** (u_region_test_1.u_first_gate.u_icg_1/SE, a scan-enable input; 67.7 at TT); the trunk's inputs as the base's, none over |
+| Clock-pin slew at TT | 60 ps | worst 38.9 ps | 60 ps | tree frozen, as the base |
+| Port registers around the mean clock arrival | 50 ps | 27.7 ps SS, 20.7 TT, 16.4 FF (clk); 5.3 ps (hclk) | 50 ps | 30.3 ps SS, 22.7 TT, 18.1 FF (clk); 5.3 ps (hclk) |
+| clk insertion, min / mean / max (extracted) | | SS 399.1 / 422.7 / 504.6 ps, spread 105.5; FF 235.3 / 252.4 / 304.9 ps, spread 69.7 | frozen | SS 393.0 / 419.9 / 504.3 ps, spread 111.4; FF 231.5 / 250.7 / 304.3 ps, spread 72.7 |
+| SRAM input hold (estimate: typical-only SRAM timing) | | at 5 ps of uncertainty: +8.1 ps at FF, +63.1 ps at SS | >= 0 at 10 ps | **-0.2 ps at FF, FAIL** (own clock report), +58.1 ps at SS; latest macro 23.7 ps before the register mean at FF |
+| Hold buffers | <= 8% of cell area | 3.87% (2,886 cells) | <= 10% | 3.87% (2,889 cells) |
+| SLVT share of cells | <= 32% | 10.02% | <= 32% | 10.14% |
+| Cells changed by the ECO | | | <= 3% | 188 (50 added, 132 resized, 6 moved), 0.45% of 41,272 (signoff's figure 0.454%) |
 | Starting utilisation | 52% | 51.9%; 56.0% routed | frozen | as the base |
-| Signal routing M2 to M7 | no overflow | no overflow marker after global route (`make grt-overflow`; runs/grt_overflow.rst); detailed routing with no violation; 236,109 um of wire | no violation | signoff's routing check; 235,975 um of wire |
-| Static IR drop | <= 2% per rail | 1.76% on the worse rail (12.3 mV) | <= 2% | 1.76% (12.3 mV) |
-| Power on the workload (estimate: the SRAMs at the specification's figures) | | 44.8 mW, clock 9.3 mW | | 44.8 mW, clock 9.3 mW |
-| DRC, LVS | no error beyond a stock block's | DRC: 0 judged markers on 65 of 324 windows; LVS: pins and ports match | the same | signoff's drc and lvs checks (runs/release.rst) |
+| Signal routing M2 to M7 | no overflow | no overflow marker after global route (`make grt-overflow`; runs/grt_overflow.rst); detailed routing with no violation; 233,689 um of wire | no violation | signoff's routing check: no violation; 233,681 um of wire |
+| Static IR drop | <= 2% per rail | 1.74% on the worse rail (12.1 mV) | <= 2% | 1.74% (12.1 mV) |
+| Power on the workload (estimate: the SRAMs at the specification's figures) | | 44.7 mW, clock 9.3 mW | | 44.7 mW, clock 9.3 mW |
+| DRC, LVS | no error beyond a stock block's | DRC: 0 judged markers on the 65 windows of the run's draw, and on six further draws (134 of the die's 324 windows in all); LVS: pins and ports match | the same | signoff's drc (65 windows) and lvs checks passed |
 | Scan | 8 chains, chain 7 on hclk | chains 0 to 5: 635 flops, chain 6: 632, chain 7: 103 hclk flops; a pattern through all 4,545 on the final netlist | the same | shift through every chain of its netlist |
 | Primitives accepted per cycle, workload | >= 0.8 | 0.903 (sorted workload 1.000) | the same | the same RTL |
 | Beats sent per cycle, workload | >= 0.8 | 0.946 (sorted workload 0.988) | the same | the same RTL |
 | Rescan latency, grant to beat | <= 8 cycles | 7, and 8 after a stall | the same | the same RTL |
-| Size (estimate) | about 50,000 cells in the requirements; about 33,000 in the specification's corrected estimate ("Biratnagar-BIN specification", introduction) | 32,840 cells at synthesis, 41,260 routed without taps and fill | | 41,357 cells placed without taps and fill |
+| Size (estimate) | about 50,000 cells in the requirements; about 33,000 in the specification's corrected estimate ("Biratnagar-BIN specification", introduction) | 32,840 cells at synthesis, 41,272 routed without taps and fill | | 41,322 cells placed without taps and fill |
 
 ## Status
 
@@ -55,47 +56,64 @@ the self-checking testbench (all eleven runs pass, coverage above 90% of
 lines and branches, mutants within the bars), the constraints of both
 modes, the flow to GDS on the designed floorplan with scan chains stitched
 and the planned clock trunk along the strip, and `signoff` with SIGNOFF PASS
-in the clean run of `make signoff` at commit 2f44d4e and under `signoff run
---release` on its database, with the locked limits compared (SIGNOFF PASS,
-29 passed; runs/release.rst), as earlier in the fourth run (commit 7cc7d59)
-and in the clean runs at commits 0c07ddd and 77f7f7c. All its own checks pass there (scan shift through
-every chain of the final netlist, the four-state reset check, hold buffers,
-SLVT share, the floorplan check, the clock report and global route's
-overflow). Global route's one overflowing gcell edge is closed: it came
-from the increment after the flow's hold repair, not from the slew step,
-and a routing reserve over that region removed it (runs/grt_overflow.rst).
-The base's views were written and read back in that run (`views-check
-binner: PASS`, every port within 0.001 ps).
+in the clean run of `make signoff` at commit c714b61, as in the clean runs
+at commits 2f44d4e, 77f7f7c and 0c07ddd and the fourth run (commit 7cc7d59).
+All its own checks pass there (scan shift through every chain of the final
+netlist, the four-state reset check, hold buffers, SLVT share, the
+floorplan check, the clock report and global route's overflow). On that
+base, `signoff run --release` with the locked limits compared gave SIGNOFF
+PASS (29 passed), and `make views-binner views-check-binner` wrote and read
+back its views (`views-check binner: PASS`, every port within 0.001 ps;
+runs/release.rst). Since
+commit c714b61 each spine of the clock trunk hangs on the root through a
+branch repeater and stands in the middle of its taps, so every trunk input
+lies under the ECO revision's 75 ps (59.2 ps at SS, against 90.9 before):
+the `tool:` row on the revision's slew, and the own data-slew check that
+stood in for it, are gone, and signoff judges the revision's slew unaided
+(runs/clock_tree.rst). runs/signoff.csv holds the base's figures from
+`signoff run --record` on the clean run's base (SIGNOFF PASS, 27 passed);
+for the ECO revision's rows see below.
 
 Open at the base:
 
-- DRC is judged on 65 of the die's 324 windows, as `signoff` draws them.
-- runs/signoff.csv still holds the fourth run's figures; the record check
-  passed within its bounds on this build, which was not recorded.
+- DRC is judged on a draw of the die's windows: 65 of 324 in each run, 134
+  in the seven draws made on the clean run's base (runs/release.rst).
 
-The ECO revision `binner_eco` is not signed off. In the clean run at commit
-2f44d4e it failed signoff's routing, LVS and parasitics checks on one net:
-the ECO's polish step had swapped a slew repeater to a cell of another name
-and the same width (BUFx4f to BUFx5) and kept its wires, which then missed
-the new pin. Commit 5a242f1 keeps wire-keeping swaps within one cell name.
-The revision made again there on the same base: SIGNOFF OPEN (29 passed,
-all eight own checks passed), with
-the `tool:` row on electrical in signoff/pending. signoff's timer takes a
-pin's clock or data slew limit by whether its clock is ideal, so with
-propagated clocks it holds the frozen trunk's buffer inputs, up to 90.9 ps
-at SS and within the base's 100 ps, to the 75 ps that the constraints set
-on data paths only. The project's own `make data-slew` stands in for the
-data nets (worst data input pin 71.5 ps at SS). `make views views-check`
-on both revisions at commit 5a242f1 passed (`views-check binner: PASS`,
-`views-check binner_eco: PASS`, 423 s; runs/release.rst).
+The ECO revision `binner_eco` is not signed off. On the base of the clean
+run at commit c714b61, the first route round of `make eco` ended its three
+attempts on one violation against a VSS strap, which named no held net, and
+the revision was not made in that run. Commits 06aeca0 and 1a120cd follow
+such an attempt with one of up to 30 passes and allow six attempts; at
+1a120cd, on the same base (an incremental run: every stage up to the fix
+stage reported its inputs unchanged), the fifth attempt routed clean and
+the corner rounds ended with no corner-spacing violation on the ECO's nets.
+`signoff run signoff/binner_eco.toml` then gave SIGNOFF FAIL (26 passed):
+
+- slack: hold -0.57 ps at FF in both modes on two endpoints (the scan input
+  of u_region_test_1.first_sign_clear[2] from u_bank_8.address[3], and
+  u_setup_store.u_sram_0_1's wd_in[12] at -0.2 ps). The ECO repaired hold
+  to its 3 ps target (`ECO_HOLD_TARGET`) before routing; the routed wires
+  took up to 3.6 ps of it, and no step repairs hold after the route. The
+  polish step reported both endpoints below zero after every round.
+- electrical: u_region_test_1.u_first_gate.u_icg_1/SE, a clock gate's scan
+  enable, at 77.1 ps at SS in shift mode (limit 75 ps). The polish step
+  saw that net (net21068) at 77.1 ps and left it, since no faster or
+  larger cell of its driver's kind (BUFx6f_ASAP7_75t_L) mended it; a
+  repeater on it was not tried.
+
+Its own checks: scan-shift, four-state, hold-buffers, vt-share,
+check-floorplan and eco-frozen pass; the clock report fails on the same
+SRAM input hold (-0.2 ps at FF at 10 ps of uncertainty). Not run on it:
+`--release`, `make views` and `views-check`. A trial of the same ECO with
+`ECO_HOLD_TARGET` = 6 was started on a copy of that build and had not
+finished; its result is not recorded here. runs/signoff.csv keeps the ECO
+revision's rows from the run at commit 5a242f1 (its `eco_changed_pct`,
+0.688, is now 0.454, so the revision's record check fails until a passing
+run is recorded); the base's rows are the clean run's at c714b61.
 
 Across the project:
 
-- `.ci/run` runs `make ci` with two jobs, the flow beside signoff's bench.
-  From a clean clone of commit 5a242f1 with an empty HOME, on the 15-core
-  machine beside an 8-thread ECO run, it passed in 509 s (8.5 minutes),
-  within the 20-minute aim; at commit 0ce0528 with nothing else running it
-  took 537 s. Later commits change documents only.
+- `.ci/run` runs `make ci` with two jobs, the flow beside signoff's bench. From a clean clone of commit 1a120cd with an empty HOME, on the 15-core machine beside an 8-thread ECO run, it passed in 738 s (12.3 minutes), within the 20-minute aim. Later commits change documents and runs/signoff.csv only, which `make ci` does not read.
 - The repeater step of `make fix` (flow/eco_buffer.tcl) is a no-op on the
   signed-off block; on the first trunk route its detailed routing did not
   finish (runs/clock_tree.rst).
@@ -114,20 +132,19 @@ at the ports tells them from the design.
 ## Release
 
 Release 1.0 is not made, and no commit is tagged v1.0. The base's build
-inputs are those of commit 2f44d4e, whose clean `make signoff` run (8,962 s,
-2 h 29 min, at the pinned 8 threads) signed the base off with every own check
-passed; the ECO revision's are those of commit 5a242f1. Two items stand
-between them and a release:
+inputs are those of commit c714b61, whose clean `make signoff` run signed
+it off with every own check passed, and `signoff run --release` on that
+base with the locked limits compared gave SIGNOFF PASS (29 passed, 1,006 s;
+runs/release.rst). Two items stand between the project and a release:
 
-- The ECO revision's trunk slew (the `tool:` row). The release bar cannot
-  be met without changing the frozen clock tree, so it waits on signoff's
-  timer applying a clock-path limit to propagated clocks.
+- The ECO revision's two hold endpoints at FF and its scan-enable slew in
+  shift mode (Status). Repairing hold with more margin before the route,
+  or once more after it, and a repeater where no swap of the driver mends
+  a net's slew are the changes in view; neither has been run to a result.
 - A clean `make signoff` from a fresh checkout of one release commit with
-  both revisions passing. The clean run at commit 2f44d4e passed the base,
-  also under `--release` (29 passed, 611 s), and failed the ECO revision on
-  the open net that commit 5a242f1 mends; the revision made at 5a242f1 on
-  that base gave SIGNOFF OPEN, and under `--release` SIGNOFF FAIL on electrical alone (29 passed)
-  (runs/release.rst).
+  both revisions passing. With the ECO's route attempts it takes about
+  three hours at the pinned 8 threads (base 1 h 33 min in the clean run at
+  c714b61; the ECO 75 minutes and its sign-off 9 at commit 1a120cd).
 
 ## Tools
 
@@ -154,8 +171,7 @@ signed off.
 | `make eco-frozen`, `make eco-frozen-bad` | the ECO revision's macro positions and supply wiring below M8 against the base's, and the same check on a moved macro and a cut strap, which it must reject |
 | `make eco-headroom LEVEL=...` | setup, hold at 10 ps, slew against 75 ps and free room on one revision's final database (`binner` or `binner_eco`) with its sign-off run's parasitics |
 | `make eco-compare` | the ECO's before-and-after table from both revisions' `eco-headroom` and hold-buffer figures, in build/checks/eco_compare.rst |
-| `make own-checks LEVEL=...` | the project's own checks on one revision's final database: scan shift through every chain, the four-state reset check, the clock report on that revision's sign-off parasitics, hold buffers, SLVT share and the floorplan check, and for the base global route's overflow, for the ECO revision its frozen macros and supply wiring and `make data-slew`; logs in build/checks/LEVEL |
-| `make data-slew` | the ECO revision's data nets against 75 ps in both modes at SS and FF, on its final database with its sign-off run's parasitics (scripts/data_slew.py); it stands in for signoff's slew items of the revision, whose timer also holds the frozen trunk to that limit; `make data-slew-bad` (in `make ci`) shows it failing on the base's figures |
+| `make own-checks LEVEL=...` | the project's own checks on one revision's final database: scan shift through every chain, the four-state reset check, the clock report on that revision's sign-off parasitics, hold buffers, SLVT share and the floorplan check, and for the base global route's overflow, for the ECO revision its frozen macros and supply wiring; logs in build/checks/LEVEL |
 | `make signoff` | both revisions: the base's `signoff` run on `base_fix` and its own checks, then `make eco`, the ECO revision's `signoff` run (signoff/binner_eco.toml) and its own checks; fails at the end if any of them failed |
 
 The build goes to `build/`, which is never committed. CI runs `.ci/run`,
