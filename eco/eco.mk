@@ -17,7 +17,10 @@ ECO_SDC_FILES = $(ECO_SDC) $(PROJECT_DIR)/constraints/eco/revision.sdc $(CONSTRA
 
 # targets of the repairs, with margin below the revision's limits (ps)
 ECO_SLEW_TARGET ?= 70
-ECO_HOLD_TARGET ?= 3
+# The hold target leaves room for the route: at 3 ps the routed wires of the
+# revision made at commit 1a120cd took up to 3.6 ps and left two endpoints
+# below zero at FF; at 6 ps none was left.
+ECO_HOLD_TARGET ?= 6
 ECO_SETUP_FLOOR ?= 10
 ECO_SLEW_BUFFER ?= BUFx4f_ASAP7_75t_L
 ECO_HOLD_BUFFER ?= BUFx2_ASAP7_75t_R
