@@ -126,13 +126,12 @@ a synthesis, layout or sign-off run as its run record in runs/.
        repair keeps a margin within the 8% hold-buffer budget, and room is
        left for ECO buffers near the critical logic.
      - run record runs/release.rst, section "The ECO revision at commit
-       1a120cd", on the base of the clean run at commit c714b61: 188 cells changed (50 added, 132 resized, 6 moved), 0.45% against
-       3%, setup +24.4 ps at SS, but hold -0.6 ps at FF at 10 ps on two
-       endpoints and one scan-enable pin at 77.1 ps in shift mode, so the
-       revision's sign-off fails (SIGNOFF FAIL); the 75 ps on the clock
-       trunk holds since commit c714b61 (59.2 ps at SS).
-       Earlier: runs/eco.rst and ``make eco-compare``
-       (runs/eco_compare.rst).
+       4ed7607", on the base of the clean run at commit c714b61: SIGNOFF
+       PASS, 370 cells changed (196 added, 167 resized, 7 moved), 0.89%
+       against 3%, hold +1.7 ps at FF at 10 ps, worst slew 71.1 ps at SS
+       against 75, hold buffers 4.06% against 10%; the clock trunk within
+       75 ps since commit c714b61 (59.2 ps at SS). Earlier: runs/eco.rst
+       and ``make eco-compare`` (runs/eco_compare.rst).
    * - R11
      - A stage budget of 840 ps assumes 50 ps clock-to-q and no clock
        derate. With the scan flop at SS (about 100 ps) and 5% of a 300 ps

@@ -37,10 +37,8 @@ without a change to its floorplan or grid.
      - The first stepping
    * - ``binner_eco``
      - The next stepping's rules (section `ECO revision`_)
-     - SIGNOFF FAIL, made at commit 1a120cd on the base of the clean run
-       at commit c714b61 (runs/release.rst): hold at FF misses by 0.6 ps
-       on two endpoints, and one scan-enable pin reaches 77.1 ps at SS in
-       shift mode
+     - SIGNOFF PASS, made at commit 4ed7607 on the base of the clean run
+       at commit c714b61 (runs/release.rst), in an incremental run
      - The next stepping, whose sign-off rules these are, once it is signed
        off
 
@@ -197,14 +195,14 @@ are therefore estimates.
      - Worse rail (VSS)
      - 1.74% (12.1 mV)
      - 0.26% (1.9 mV)
-   * - ``binner_eco``, commit 1a120cd (runs/release.rst)
-     - Worse rail
-     - 1.74% (12.1 mV)
+   * - ``binner_eco``, commit 4ed7607 (runs/release.rst)
+     - Worse rail (VSS)
+     - 1.74% (12.2 mV)
      - 2% less the drop in the block
 
 The base's VDD rail drops 1.69% (11.8 mV). The base draws 44.7 mW on the
 workload, 21.5 mW of it in the macros and 9.3 mW in the clock tree, and the
-ECO revision 44.7 mW (estimates).
+ECO revision 44.8 mW (estimates).
 
 Clocks
 ------
@@ -223,7 +221,7 @@ ECO revision keeps the base's tree unchanged.
 
 The insertion delays below are from ``make clock-report`` on each sign-off
 run's extraction, for the base in the clean run at commit c714b61 and for
-the ECO revision at commit 1a120cd (runs/release.rst). They are the late
+the ECO revision at commit 4ed7607 (runs/release.rst). They are the late
 arrival at the register clock pins, with the 5% derate. The report was not
 run at TT.
 
@@ -241,25 +239,25 @@ run at TT.
      - SS
      - 399.1 / 422.7 / 504.6
      - 105.5
-     - 393.0 / 419.9 / 504.3
-     - 111.4
+     - 392.9 / 419.7 / 503.9
+     - 111.0
    * - clk
      - FF
      - 235.3 / 252.4 / 304.9
      - 69.7
-     - 231.5 / 250.7 / 304.3
-     - 72.7
+     - 231.5 / 250.6 / 303.7
+     - 72.1
    * - hclk
      - SS
      - 69.9 / 94.2 / 99.9
      - 30.0
-     - 69.9 / 94.2 / 99.9
+     - 69.9 / 94.2 / 100.0
      - 30.0
    * - hclk
      - FF
      - 40.6 / 55.2 / 59.3
      - 18.7
-     - 40.6 / 55.2 / 59.3
+     - 40.6 / 55.2 / 59.4
      - 18.8
 
 The port budgets count from signoff's mean arrival of each clock at the
@@ -290,15 +288,15 @@ hclk ports within 5.3 ps (clean run at commit c714b61).
      - 51.4
      - Clean run at commit c714b61
    * - clk, ``binner_eco``
-     - 393.4
-     - 292.2
-     - 235.5
-     - Commit 1a120cd
+     - 393.3
+     - 292.1
+     - 235.4
+     - Commit 4ed7607
    * - hclk, ``binner_eco``
      - 87.4
      - 64.3
      - 51.5
-     - Commit 1a120cd
+     - Commit 4ed7607
 
 The SRAMs take an early clock. Each has a clock buffer of its own, fed from a
 stage of the tree that clocks it before the registers that launch into it,
@@ -328,11 +326,11 @@ ports.
      - 25.4
      - not run at 10 ps; +63.1 at 5 ps
      - not run at 10 ps; +8.1 at 5 ps
-   * - ``binner_eco``, commit 1a120cd (runs/release.rst)
-     - 45.9
-     - 23.7
-     - +58.1
-     - -0.2 (fails)
+   * - ``binner_eco``, commit 4ed7607 (runs/release.rst)
+     - 46.1
+     - 23.9
+     - +55.9
+     - +5.6
 
 Timing at the ports
 -------------------
@@ -536,7 +534,7 @@ among them.
      -
      - Macros, pins, clock tree and power grid
 
-The revision made at commit 1a120cd on the base of the clean run at
+The revision made at commit 4ed7607 on the base of the clean run at
 commit c714b61 is its result (runs/release.rst). signoff's frozen check
 compares ports, pins, pin order, outline, clock tree, logic and M8, V8 and
 M9 with the base, and ``make eco-frozen`` the 22 macros' places and the
@@ -552,33 +550,30 @@ supply wiring below M8.
      - Limit of ``binner_eco``
    * - Changed cells
      -
-     - 188 (50 added, 132 resized, 6 moved), 0.45%
+     - 370 (196 added, 167 resized, 7 moved), 0.89%
      - 3%
    * - Setup WNS, func SS
      - +27.0 ps
-     - +24.4 ps
+     - +24.8 ps
      - At least 0
    * - Hold WNS, FF, both modes
      - +7.6 ps at 5 ps of uncertainty
-     - -0.6 ps at 10 ps (two endpoints)
+     - +1.7 ps at 10 ps
      - At least 0
    * - Worst slew, SS / TT / FF
      - 88.1 / 82.0 / 84.5 ps
-     - func 71.1 / 65.0 / 66.2 ps; shift 77.1 ps at SS (one scan-enable pin)
+     - 71.1 / 65.0 / 66.2 ps, both modes
      - 75 ps
    * - Hold buffers, share of the cell area
      - 3.87%
-     - 3.87% (2,889 cells)
+     - 4.06% (3,035 cells)
      - 10%
 
-The ``signoff`` run gave SIGNOFF FAIL, so the revision is not signed off.
-It fails hold at FF by 0.57 ps on the scan input of
-u_region_test_1.first_sign_clear[2] (from u_bank_8.address[3]) and by 0.2 ps
-on wd_in[12] of u_setup_store.u_sram_0_1, since the ECO repairs hold to 3 ps
-before its route and the routed wires took more than that; and one clock
-gate's scan-enable input, u_region_test_1.u_first_gate.u_icg_1/SE, reaches
-77.1 ps at SS in shift mode. Until a revision passes, a stepping that needs
-the next stepping's rules has no signed-off layout from this block.
+The ``signoff`` run gave SIGNOFF PASS (28 passed), and every own check of
+the revision passed. It was made in an incremental run on the clean run's
+base, not in a clean ``make signoff``. The same ECO with a hold target of 3
+ps (commit 1a120cd) had failed hold at FF by 0.57 ps once routed; the
+target is now 6 ps (runs/release.rst).
 
 Hand-off views
 --------------
@@ -628,8 +623,9 @@ SDC onto the netlist, and compares the models' setup, hold and
 clock-to-output at every timed port with the block's own timing at the same
 corner, within 1 ps. The base's views passed (``views-check binner: PASS``,
 ``make views-binner views-check-binner`` at commit 1a120cd on the clean run's
-base at commit c714b61, runs/release.rst). The ECO revision's views were not
-written, since the revision is not signed off.
+base at commit c714b61, runs/release.rst), and so did the ECO revision's
+(``views-check binner_eco: PASS``, ``make views-binner_eco
+views-check-binner_eco`` at commit 4ed7607).
 
 Two limits of the models must be allowed for at the parent:
 
@@ -645,4 +641,4 @@ the clean run at commit c714b61, with the markers of 20 rules that stock
 blocks break too left unjudged, and on six further draws of windows
 (``--seed`` 1 to 6), 134 of the 324 windows in all (runs/release.rst).
 The ECO revision passed signoff's DRC on its own draw of 65 windows
-(commit 1a120cd).
+(commit 4ed7607).

@@ -390,4 +390,8 @@ for it were removed in that commit. On the new base the ECO's first route
 round ended its three attempts on one violation against a VSS strap that
 named no held net, so the step failed (clean run at commit c714b61);
 commits 06aeca0 and 1a120cd follow such an attempt with one of up to 30
-passes and allow six attempts. Both are recorded in runs/release.rst.
+passes and allow six attempts. At commit 1a120cd the revision then failed
+hold at FF by 0.57 ps on two endpoints, since the route took up to 3.6 ps of
+the 3 ps hold target, and one scan-enable pin reached 77.1 ps in shift mode;
+commit 4ed7607 repairs hold to 6 ps before the route, and the revision made
+there passed signoff. All of this is recorded in runs/release.rst.

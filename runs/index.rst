@@ -38,6 +38,7 @@ eco 5a242f1        eco         +13.3       0.0        +2.4 (12)    --          0
 clean c714b61      fix         +27.0       0.0        +7.6 (9)     0 (11)      0 (4)      5,430.7
 clean c714b61 eco  eco         --          --         --           --          (15)       --
 eco 1a120cd        eco         +24.4       0.0        -0.6 (12)    --          0 (4)      5,436.9
+eco 4ed7607        eco         +24.8       0.0        +1.7 (12)    --          0 (4)      5,447.3
 =================  ==========  ==========  =========  ===========  ==========  =========  =================
 
 early_signoff_checks records size, structure, crossings and gate-level simulation on
@@ -94,4 +95,5 @@ step was mended. clean c714b61 is ``make signoff`` from a fresh checkout of
 commit c714b61, whose clock trunk has branch repeaters (runs/release.rst);
 its ECO stage stopped in the route step, and eco 1a120cd is the ECO revision made on that base after the route step was
 given longer attempts: SIGNOFF FAIL on hold at FF and one slew in shift
-mode.
+mode. eco 4ed7607 is the revision made on the same base with a hold target
+of 6 ps: SIGNOFF PASS.

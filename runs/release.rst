@@ -6,8 +6,9 @@ may stand open in signoff/pending, extra benches do not count, faults marked
 for a release are planted too) and a ``make signoff`` from a fresh checkout
 of the release commit with an empty build folder. This record holds the
 clean run at commit c714b61, which rebuilt the clock trunk, with the base's
-``--release`` run and views and the ECO revision made on its base at commit
-1a120cd, the clean run at commit 2f44d4e, which added the global-route reserve
+``--release`` run and views and the ECO revision made on its base at
+commits 1a120cd (failed) and 4ed7607 (passed), the clean run at commit
+2f44d4e, which added the global-route reserve
 (runs/grt_overflow.rst), the ECO revision made again at commit 5a242f1 after
 that run found a fault in the ECO's polish step, and the earlier clean run
 at commit 77f7f7c with the ``--release`` runs on its databases. signoff was
@@ -116,6 +117,85 @@ in 216 s: ``views-check binner: PASS``, every compared port within 0.001
 ps; the earliest clock-to-output, which the models lack, is up to 71.5 ps
 before the latest at SS and 39.1 ps at FF (rs_valid).
 
+The ECO revision at commit 4ed7607
+----------------------------------
+
+Commit 4ed7607 sets the ECO's hold target (``ECO_HOLD_TARGET``) to 6 ps,
+from 3. The revision was first made with ``make eco ECO_HOLD_TARGET=6`` at
+commit 1a120cd in a copy of the clean run's build folder (every stage up to
+the fix stage reported its inputs unchanged); at commit 4ed7607, whose
+default is that value, ``make eco`` then reported ``eco: inputs unchanged,
+6_final.gds kept``, so the database below is the revision of commit 4ed7607.
+``make eco`` took 4,913 s at 8 threads, beside the run at commit 1a120cd for
+most of it, and printed::
+
+    eco: 165 cells resized (33 to another footprint), 47 repeaters, 149 hold buffers, 7 cells of the start moved, 463 nets rewired
+    eco route: 28 violations
+    eco: attempt 1 left violations, the held nets that they name are routed in the next
+    eco route: 2 violations
+    eco: attempt 2 left violations, the held nets that they name are routed in the next
+    eco route: 1 violations
+    eco: attempt 3 left violations that name no held net, the next runs to pass 30
+    eco route: 1 violations
+    eco: attempt 4 left violations, the held nets that they name are routed in the next
+    eco route: 0 violations
+    eco polish before: 6 nets over 72 ps, 0 hold endpoints below zero, setup 14.8 ps
+    eco polish: 6 drivers swapped (2 widened), 0 nets left, 0 hold endpoints below zero, setup 14.8 ps
+    ...
+    eco corners: 53 corner-spacing violations on the ECO's routed nets, 102 nets to route again; 4 between other nets
+    ...
+    eco polish: 0 drivers swapped (0 widened), 0 nets left, 0 hold endpoints below zero, setup 15.2 ps
+    eco corners: 0 corner-spacing violations on the ECO's routed nets, 0 nets to route again; 4 between other nets
+
+The corner rounds went 53, 15, 6, 8, 2 and 0. ``signoff run
+signoff/binner_eco.toml`` at commit 1a120cd on this database passed every
+check but the record (``fail eco_changed_pct: 0.89335, recorded as 0.68812
+(within 0.0138)``; 28 passed), since the hold target changes the count of
+changed cells. At commit 4ed7607, ``signoff run signoff/binner_eco.toml
+--record`` (939 s, ``-j 4``)::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  frozen       9 of 9 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  routing      5 of 5 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    N/A   record       28 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS binner_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+Figures: 370 cells changed (196 added, 167 resized, 7 moved), 0.89% of the
+base's 41,272; setup +24.8 ps at SS (u_region_test_2.touched to
+u_setup_input.u_broadcast_gate.u_icg/ENA), +172.4 at TT, +252.0 at FF,
++719.1 in shift mode at SS; hold at 10 ps of uncertainty +18.0 ps at SS,
++8.4 at TT, +1.7 at FF in both modes (u_region_test_14.first_sign_clear[2]
+to the scan input of u_region_test_5.first_sign_clear[2]); worst slew
+71.1 ps at SS (rs_valid), 65.0 at TT, 66.2 at FF in both modes; port
+registers within 29.5 ps of the mean arrival at SS, 22.1 at TT, 17.7 at FF
+(clk) and 5.3 ps (hclk); IR drop 1.74% (12.2 mV); 44.8 mW; 233,872 um of
+wire; 41,468 cells placed. ``make own-checks LEVEL=binner_eco`` (99 s)::
+
+    own check scan-shift: PASS
+    own check four-state: PASS
+    own check clock-report: PASS
+    own check hold-buffers: PASS
+    own check vt-share: PASS
+    own check check-floorplan: PASS
+    own check eco-frozen: PASS
+
+with hold buffers 4.06% of the cell area (3,035 cells), SLVT 10.11%, clk
+insertion at SS 392.9 / 419.7 / 503.9 ps (spread 111.0) and at FF 231.5 /
+250.6 / 303.7 ps (spread 72.1), the latest SRAM clock 46.1 ps (SS) and
+23.9 ps (FF) before the register mean, and SRAM input hold at 10 ps of
+uncertainty +55.9 ps at SS and +5.6 ps at FF. ``make views-binner_eco
+views-check-binner_eco`` (200 s): ``views-check binner_eco: PASS``; the
+earliest clock-to-output is up to 71.5 ps before the latest at SS and
+39.2 ps at FF (rs_valid).
+
+``signoff run signoff/binner_eco.toml --release`` from the checkout at
+commit 4ed7607 with these records and the locked limits there to compare:
+SIGNOFF PASS, 30 passed, the record check included, 509 s at ``-j 8``.
+
 The ECO revision at commit 1a120cd
 ----------------------------------
 
@@ -171,8 +251,7 @@ TT, -0.57 at FF; worst slew in the functional mode 71.1 ps at SS (rs_valid);
 port registers within 30.3 ps of the mean arrival at SS (clk); IR drop
 1.74% (12.1 mV); 44.7 mW; 233,681 um of wire; 41,322 cells placed. The
 figures this run wrote to runs/signoff.csv were not kept, since the run
-failed: the file keeps the ECO revision's rows of the run at commit
-5a242f1. Own checks (``make own-checks LEVEL=binner_eco``)::
+failed. Own checks (``make own-checks LEVEL=binner_eco``)::
 
     own check scan-shift: PASS
     own check four-state: PASS

@@ -39,18 +39,18 @@ binner_eco,bench_sorted_start_ns,63.8
 binner_eco,bench_stall_latency,8
 binner_eco,bench_workload_end_ns,1386.5
 binner_eco,bench_workload_start_ns,63.8
-binner_eco,cell_area_um2,5452.85
+binner_eco,cell_area_um2,5447.31
 binner_eco,core_area_um2,27538.3
 binner_eco,die_area_um2,28471.7
-binner_eco,eco_changed_pct,0.688123
+binner_eco,eco_changed_pct,0.893353
 binner_eco,excepted_endpoints,320
 binner_eco,exceptions,9
-binner_eco,hold_slack_ns,0.002909
+binner_eco,hold_slack_ns,0.001723
 binner_eco,max_delays_ns,1
 binner_eco,period_ns,1
-binner_eco,power_mw,44.8761
+binner_eco,power_mw,44.7619
 binner_eco,rescan_rate_scaled,0.946
-binner_eco,setup_slack_ns,0.016657
+binner_eco,setup_slack_ns,0.024802
 binner_eco,synth_cells,32840
 binner_eco,timed_endpoints,25548
-binner_eco,wire_length_um,236859
+binner_eco,wire_length_um,233872

@@ -21,31 +21,33 @@ commit c714b61 with an empty build folder (runs/release.rst, section "Clean
 run: `make signoff` at commit c714b61"): SIGNOFF PASS, every own check
 passed. That run did not make the ECO revision (its route step stopped on
 one violation); the ECO column is `make eco` and the revision's `signoff`
-run at commit 1a120cd on that run's base database (runs/release.rst, section
-"The ECO revision at commit 1a120cd"): SIGNOFF FAIL, on hold at FF (-0.6 ps, two endpoints) and one scan-enable pin's slew in shift mode (77.1 ps at SS). Slow is SS, fast FF.
+run at commit 4ed7607 on that run's base database, an incremental run
+(runs/release.rst, section "The ECO revision at commit 4ed7607"): SIGNOFF
+PASS under `--record`, which writes the figures in place of the record
+check, and every own check passed. Slow is SS, fast FF.
 
-| Target | Base limit | `binner` (clean run, c714b61) | ECO limit | `binner_eco` (1a120cd) |
+| Target | Base limit | `binner` (clean run, c714b61) | ECO limit | `binner_eco` (4ed7607) |
 | --- | --- | --- | --- | --- |
-| Setup at 1.0 GHz, 5% OCV, 30 ps uncertainty | WNS >= 0 | func +27.0 ps SS, +172.7 TT, +251.5 FF; shift +719.1 ps SS | WNS >= 0 | func +24.4 ps SS, +174.0 TT, +252.7 FF; shift +718.7 ps SS |
-| Hold | >= 0 at 5 ps uncertainty | +21.5 ps SS, +12.7 TT, +7.6 FF, both modes | >= 0 at 10 ps | +11.5 ps SS, +2.9 TT, **-0.6 ps FF, FAIL** (2 endpoints; u_bank_8.address[3] to u_region_test_1.first_sign_clear[2] SI), both modes |
-| Max transition | 100 ps | worst pin 88.1 ps at SS (place13643/A), 82.0 TT, 84.5 FF; the clock trunk's inputs up to 59.2 ps at SS | 75 ps | func: worst 71.1 ps SS (rs_valid), 65.0 TT, 66.2 FF; shift: **77.1 ps at SS, FAIL** (u_region_test_1.u_first_gate.u_icg_1/SE, a scan-enable input; 67.7 at TT); the trunk's inputs as the base's, none over |
+| Setup at 1.0 GHz, 5% OCV, 30 ps uncertainty | WNS >= 0 | func +27.0 ps SS, +172.7 TT, +251.5 FF; shift +719.1 ps SS | WNS >= 0 | func +24.8 ps SS, +172.4 TT, +252.0 FF; shift +719.1 ps SS |
+| Hold | >= 0 at 5 ps uncertainty | +21.5 ps SS, +12.7 TT, +7.6 FF, both modes | >= 0 at 10 ps | +18.0 ps SS, +8.4 TT, +1.7 FF, both modes |
+| Max transition | 100 ps | worst pin 88.1 ps at SS (place13643/A), 82.0 TT, 84.5 FF; the clock trunk's inputs up to 59.2 ps at SS | 75 ps | worst pin 71.1 ps at SS (rs_valid), 65.0 TT, 66.2 FF, both modes, the clock trunk's inputs included |
 | Clock-pin slew at TT | 60 ps | worst 38.9 ps | 60 ps | tree frozen, as the base |
-| Port registers around the mean clock arrival | 50 ps | 27.7 ps SS, 20.7 TT, 16.4 FF (clk); 5.3 ps (hclk) | 50 ps | 30.3 ps SS, 22.7 TT, 18.1 FF (clk); 5.3 ps (hclk) |
-| clk insertion, min / mean / max (extracted) | | SS 399.1 / 422.7 / 504.6 ps, spread 105.5; FF 235.3 / 252.4 / 304.9 ps, spread 69.7 | frozen | SS 393.0 / 419.9 / 504.3 ps, spread 111.4; FF 231.5 / 250.7 / 304.3 ps, spread 72.7 |
-| SRAM input hold (estimate: typical-only SRAM timing) | | at 5 ps of uncertainty: +8.1 ps at FF, +63.1 ps at SS | >= 0 at 10 ps | **-0.2 ps at FF, FAIL** (own clock report), +58.1 ps at SS; latest macro 23.7 ps before the register mean at FF |
-| Hold buffers | <= 8% of cell area | 3.87% (2,886 cells) | <= 10% | 3.87% (2,889 cells) |
-| SLVT share of cells | <= 32% | 10.02% | <= 32% | 10.14% |
-| Cells changed by the ECO | | | <= 3% | 188 (50 added, 132 resized, 6 moved), 0.45% of 41,272 (signoff's figure 0.454%) |
+| Port registers around the mean clock arrival | 50 ps | 27.7 ps SS, 20.7 TT, 16.4 FF (clk); 5.3 ps (hclk) | 50 ps | 29.5 ps SS, 22.1 TT, 17.7 FF (clk); 5.3 ps (hclk) |
+| clk insertion, min / mean / max (extracted) | | SS 399.1 / 422.7 / 504.6 ps, spread 105.5; FF 235.3 / 252.4 / 304.9 ps, spread 69.7 | frozen | SS 392.9 / 419.7 / 503.9 ps, spread 111.0; FF 231.5 / 250.6 / 303.7 ps, spread 72.1 |
+| SRAM input hold (estimate: typical-only SRAM timing) | | at 5 ps of uncertainty: +8.1 ps at FF, +63.1 ps at SS | >= 0 at 10 ps | +5.6 ps at FF, +55.9 ps at SS; latest macro 23.9 ps before the register mean at FF |
+| Hold buffers | <= 8% of cell area | 3.87% (2,886 cells) | <= 10% | 4.06% (3,035 cells) |
+| SLVT share of cells | <= 32% | 10.02% | <= 32% | 10.11% |
+| Cells changed by the ECO | | | <= 3% | 370 (196 added, 167 resized, 7 moved), 0.89% of 41,272 |
 | Starting utilisation | 52% | 51.9%; 56.0% routed | frozen | as the base |
-| Signal routing M2 to M7 | no overflow | no overflow marker after global route (`make grt-overflow`; runs/grt_overflow.rst); detailed routing with no violation; 233,689 um of wire | no violation | signoff's routing check: no violation; 233,681 um of wire |
-| Static IR drop | <= 2% per rail | 1.74% on the worse rail (12.1 mV) | <= 2% | 1.74% (12.1 mV) |
-| Power on the workload (estimate: the SRAMs at the specification's figures) | | 44.7 mW, clock 9.3 mW | | 44.7 mW, clock 9.3 mW |
+| Signal routing M2 to M7 | no overflow | no overflow marker after global route (`make grt-overflow`; runs/grt_overflow.rst); detailed routing with no violation; 233,689 um of wire | no violation | signoff's routing check: no violation; 233,872 um of wire |
+| Static IR drop | <= 2% per rail | 1.74% on the worse rail (12.1 mV) | <= 2% | 1.74% (12.2 mV) |
+| Power on the workload (estimate: the SRAMs at the specification's figures) | | 44.7 mW, clock 9.3 mW | | 44.8 mW, clock 9.3 mW |
 | DRC, LVS | no error beyond a stock block's | DRC: 0 judged markers on the 65 windows of the run's draw, and on six further draws (134 of the die's 324 windows in all); LVS: pins and ports match | the same | signoff's drc (65 windows) and lvs checks passed |
 | Scan | 8 chains, chain 7 on hclk | chains 0 to 5: 635 flops, chain 6: 632, chain 7: 103 hclk flops; a pattern through all 4,545 on the final netlist | the same | shift through every chain of its netlist |
 | Primitives accepted per cycle, workload | >= 0.8 | 0.903 (sorted workload 1.000) | the same | the same RTL |
 | Beats sent per cycle, workload | >= 0.8 | 0.946 (sorted workload 0.988) | the same | the same RTL |
 | Rescan latency, grant to beat | <= 8 cycles | 7, and 8 after a stall | the same | the same RTL |
-| Size (estimate) | about 50,000 cells in the requirements; about 33,000 in the specification's corrected estimate ("Biratnagar-BIN specification", introduction) | 32,840 cells at synthesis, 41,272 routed without taps and fill | | 41,322 cells placed without taps and fill |
+| Size (estimate) | about 50,000 cells in the requirements; about 33,000 in the specification's corrected estimate ("Biratnagar-BIN specification", introduction) | 32,840 cells at synthesis, 41,272 routed without taps and fill | | 41,468 cells placed without taps and fill |
 
 ## Status
 
@@ -70,50 +72,39 @@ branch repeater and stands in the middle of its taps, so every trunk input
 lies under the ECO revision's 75 ps (59.2 ps at SS, against 90.9 before):
 the `tool:` row on the revision's slew, and the own data-slew check that
 stood in for it, are gone, and signoff judges the revision's slew unaided
-(runs/clock_tree.rst). runs/signoff.csv holds the base's figures from
-`signoff run --record` on the clean run's base (SIGNOFF PASS, 27 passed);
-for the ECO revision's rows see below.
+(runs/clock_tree.rst).
 
 Open at the base:
 
 - DRC is judged on a draw of the die's windows: 65 of 324 in each run, 134
   in the seven draws made on the clean run's base (runs/release.rst).
 
-The ECO revision `binner_eco` is not signed off. On the base of the clean
-run at commit c714b61, the first route round of `make eco` ended its three
-attempts on one violation against a VSS strap, which named no held net, and
-the revision was not made in that run. Commits 06aeca0 and 1a120cd follow
-such an attempt with one of up to 30 passes and allow six attempts; at
-1a120cd, on the same base (an incremental run: every stage up to the fix
-stage reported its inputs unchanged), the fifth attempt routed clean and
-the corner rounds ended with no corner-spacing violation on the ECO's nets.
-`signoff run signoff/binner_eco.toml` then gave SIGNOFF FAIL (26 passed):
+The ECO revision `binner_eco` is signed off on the base of the clean run at
+commit c714b61: SIGNOFF PASS (28 passed) from `signoff run
+signoff/binner_eco.toml --record` at commit 4ed7607, with all seven own
+checks passed (scan shift, four-state, clock report, hold buffers, SLVT
+share, floorplan and the frozen macros and supply wiring), and its views
+written and read back (`views-check binner_eco: PASS`). That revision was
+made in an incremental run (the clean run's build folder, every stage up to
+the fix stage reported unchanged), not in a clean `make signoff`. On the way
+(runs/release.rst):
 
-- slack: hold -0.57 ps at FF in both modes on two endpoints (the scan input
-  of u_region_test_1.first_sign_clear[2] from u_bank_8.address[3], and
-  u_setup_store.u_sram_0_1's wd_in[12] at -0.2 ps). The ECO repaired hold
-  to its 3 ps target (`ECO_HOLD_TARGET`) before routing; the routed wires
-  took up to 3.6 ps of it, and no step repairs hold after the route. The
-  polish step reported both endpoints below zero after every round.
-- electrical: u_region_test_1.u_first_gate.u_icg_1/SE, a clock gate's scan
-  enable, at 77.1 ps at SS in shift mode (limit 75 ps). The polish step
-  saw that net (net21068) at 77.1 ps and left it, since no faster or
-  larger cell of its driver's kind (BUFx6f_ASAP7_75t_L) mended it; a
-  repeater on it was not tried.
+- In the clean run at c714b61 the ECO's first route round ended its three
+  attempts on one violation against a VSS strap, which named no held net,
+  and the revision was not made. Commits 06aeca0 and 1a120cd follow such
+  an attempt with one of up to 30 passes and allow six attempts.
+- At 1a120cd the revision failed signoff on hold at FF (-0.57 ps on two
+  endpoints; the route took up to 3.6 ps of the 3 ps hold target) and on one
+  scan-enable pin at 77.1 ps in shift mode. Commit 4ed7607 repairs hold to
+  6 ps before the route: 149 hold buffers instead of 3, and no hold
+  endpoint or net over its slew target left after the route.
 
-Its own checks: scan-shift, four-state, hold-buffers, vt-share,
-check-floorplan and eco-frozen pass; the clock report fails on the same
-SRAM input hold (-0.2 ps at FF at 10 ps of uncertainty). Not run on it:
-`--release`, `make views` and `views-check`. A trial of the same ECO with
-`ECO_HOLD_TARGET` = 6 was started on a copy of that build and had not
-finished; its result is not recorded here. runs/signoff.csv keeps the ECO
-revision's rows from the run at commit 5a242f1 (its `eco_changed_pct`,
-0.688, is now 0.454, so the revision's record check fails until a passing
-run is recorded); the base's rows are the clean run's at c714b61.
+runs/signoff.csv holds the figures of these two sign-off runs (`--record`
+on the base at c714b61 and on the ECO revision at 4ed7607).
 
 Across the project:
 
-- `.ci/run` runs `make ci` with two jobs, the flow beside signoff's bench. From a clean clone of commit 1a120cd with an empty HOME, on the 15-core machine beside an 8-thread ECO run, it passed in 738 s (12.3 minutes), within the 20-minute aim. Later commits change documents and runs/signoff.csv only, which `make ci` does not read.
+- `.ci/run` runs `make ci` with two jobs, the flow beside signoff's bench. From a clean clone of commit 1a120cd with an empty HOME, on the 15-core machine beside an 8-thread ECO run, it passed in 738 s (12.3 minutes), within the 20-minute aim. Later commits change the ECO's hold target (eco/eco.mk, which `make ci` does not run), documents and runs/signoff.csv.
 - The repeater step of `make fix` (flow/eco_buffer.tcl) is a no-op on the
   signed-off block; on the first trunk route its detailed routing did not
   finish (runs/clock_tree.rst).
@@ -133,18 +124,15 @@ at the ports tells them from the design.
 
 Release 1.0 is not made, and no commit is tagged v1.0. The base's build
 inputs are those of commit c714b61, whose clean `make signoff` run signed
-it off with every own check passed, and `signoff run --release` on that
-base with the locked limits compared gave SIGNOFF PASS (29 passed, 1,006 s;
-runs/release.rst). Two items stand between the project and a release:
-
-- The ECO revision's two hold endpoints at FF and its scan-enable slew in
-  shift mode (Status). Repairing hold with more margin before the route,
-  or once more after it, and a repeater where no swap of the driver mends
-  a net's slew are the changes in view; neither has been run to a result.
-- A clean `make signoff` from a fresh checkout of one release commit with
-  both revisions passing. With the ECO's route attempts it takes about
-  three hours at the pinned 8 threads (base 1 h 33 min in the clean run at
-  c714b61; the ECO 75 minutes and its sign-off 9 at commit 1a120cd).
+it off with every own check passed; the ECO revision's are those of commit
+4ed7607, made on that run's base. `signoff run --release` with the locked
+limits compared: the base SIGNOFF PASS (29 passed, 1,006 s); the ECO
+revision SIGNOFF PASS (30 passed, 509 s) (runs/release.rst). What stands between the project
+and a release is a clean `make signoff` from a fresh checkout of one
+release commit with both revisions passing. It takes about three hours at
+the pinned 8 threads (the base 1 h 33 min in the clean run at c714b61, the
+ECO 82 minutes and its sign-off 6 to 16 at commit 4ed7607), and it has not
+been run at 4ed7607 or later.
 
 ## Tools
 
