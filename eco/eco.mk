@@ -47,7 +47,10 @@ ECO_PATCH_OVERLAP ?= 0.01
 ECO_SETTINGS = $(ECO_SLEW_TARGET) $(ECO_HOLD_TARGET) $(ECO_SETUP_FLOOR) $(ECO_SLEW_BUFFER) $(ECO_HOLD_BUFFER) $(ECO_HOLD_BUFFER_DELAY) $(ECO_ROUTER_ATTEMPTS) $(ECO_ROUTER_END_ITERATION) $(ECO_ROUTER_LONG_ITERATION) $(ECO_POLISH_SLEW) $(ECO_CORNER_ROUNDS) $(ECO_CHECK_GCELL) $(ECO_PATCH_OVERLAP)
 
 ORFS_ECO = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(ECO_VARIANT),$(ORFS))
-eco_hash = { cat $(addprefix $(ECO_DIR)/,eco.tcl sizing.tcl special.py route.tcl finish.tcl polish.tcl corners.tcl corner_patch.py) $(FLOW_DIR)/repeater.tcl $(ECO_SDC_FILES) $(ECO_SPEF) $(FLOW_STAMPS)/fix; \
+# The parasitics count without their *DATE line, which each sign-off run of
+# the base writes anew: a second run on the same database changes nothing else.
+eco_hash = { cat $(addprefix $(ECO_DIR)/,eco.tcl sizing.tcl special.py route.tcl finish.tcl polish.tcl corners.tcl corner_patch.py) $(FLOW_DIR)/repeater.tcl $(ECO_SDC_FILES) && \
+  sed '/^\*DATE /d' $(ECO_SPEF) && cat $(FLOW_STAMPS)/fix && \
   echo "$(FLOW_SETTINGS) $(ECO_SETTINGS)"; } | sha256sum | cut -d' ' -f1
 
 .PHONY: eco eco-frozen eco-frozen-bad
