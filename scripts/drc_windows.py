@@ -8,7 +8,9 @@ the vias' extent in a cut names its window. Usage:
 
     python scripts/drc_windows.py FINAL.gds RUN_FOLDER [RUN_FOLDER ...]
 
-prints each run folder's windows and the count of distinct windows so far.
+prints each run folder's windows and the count of distinct windows so far,
+then a map of the die, north up: '#' a window that some draw ran on, '.' one
+that none did.
 It stops with an error on a folder without cuts, a cut without vias or with
 vias spread over more than a window, and a draw whose cuts do not name as
 many distinct windows as it has cuts.
@@ -73,6 +75,8 @@ def main(argv):
         seen |= squares
         print(f"{folder}: {len(cuts)} windows, {len(seen)} distinct so far")
     print(f"drc windows: {len(seen)} of the die's {columns * lines} windows")
+    for line in reversed(range(lines)):
+        print("".join("#" if (column, line) in seen else "." for column in range(columns)))
 
 
 if __name__ == "__main__":
