@@ -125,9 +125,10 @@ a synthesis, layout or sign-off run as its run record in runs/.
        10 ps of hold uncertainty, the long buses are buffered for 75 ps, hold
        repair keeps a margin within the 8% hold-buffer budget, and room is
        left for ECO buffers near the critical logic.
-     - run record runs/release.rst, section "The ECO revision at commit
-       4ed7607", on the base of the clean run at commit c714b61: SIGNOFF
-       PASS, 370 cells changed (196 added, 167 resized, 7 moved), 0.89%
+     - run record runs/release.rst, section "Release run: ``make
+       signoff`` at commit 2ed885d" (release 1.0), and before it section
+       "The ECO revision at commit 4ed7607", on the base of the clean run
+       at commit c714b61: SIGNOFF PASS in both, 370 cells changed (196 added, 167 resized, 7 moved), 0.89%
        against 3%, hold +1.7 ps at FF at 10 ps, worst slew 71.1 ps at SS
        against 75, hold buffers 4.06% against 10%; the clock trunk within
        75 ps since commit c714b61 (59.2 ps at SS). Earlier: runs/eco.rst

@@ -31,16 +31,23 @@ without a change to its floorplan or grid.
    * - ``binner``, the base
      - 5 ps of hold uncertainty, 100 ps of slew, hold buffers at most 8% of
        the cell area
-     - SIGNOFF PASS (clean run of ``make signoff`` at commit c714b61,
-       runs/release.rst; earlier the fourth run and the clean runs at
-       commits 77f7f7c and 2f44d4e)
+     - SIGNOFF PASS in the release run (``make signoff`` from a fresh
+       checkout of commit 2ed885d, release 1.0, runs/release.rst); earlier
+       the clean runs at commits c714b61, 77f7f7c and 2f44d4e and the
+       fourth run
      - The first stepping
    * - ``binner_eco``
      - The next stepping's rules (section `ECO revision`_)
-     - SIGNOFF PASS, made at commit 4ed7607 on the base of the clean run
-       at commit c714b61 (runs/release.rst), in an incremental run
+     - SIGNOFF PASS in the release run at commit 2ed885d (release 1.0,
+       runs/release.rst); earlier made at commit 4ed7607 on the base of
+       the clean run at commit c714b61, in an incremental run
      - The next stepping, whose sign-off rules these are, once it is signed
        off
+
+The release run repeated the base of the clean run at commit c714b61 and
+the ECO revision of commit 4ed7607 figure for figure (runs/release.rst,
+section "Release run: ``make signoff`` at commit 2ed885d"), so the figures
+below that name those runs hold for release 1.0 as well.
 
 Only SIGNOFF PASS from ``signoff`` counts as signed off. The base cannot be
 signed off under the next stepping's rules, because it misses hold at 10 ps
@@ -625,7 +632,10 @@ corner, within 1 ps. The base's views passed (``views-check binner: PASS``,
 ``make views-binner views-check-binner`` at commit 1a120cd on the clean run's
 base at commit c714b61, runs/release.rst), and so did the ECO revision's
 (``views-check binner_eco: PASS``, ``make views-binner_eco
-views-check-binner_eco`` at commit 4ed7607).
+views-check-binner_eco`` at commit 4ed7607). In the release run at commit
+2ed885d, ``make views views-check`` wrote and read back both revisions'
+views again (348 s): ``views-check binner: PASS`` and ``views-check
+binner_eco: PASS``.
 
 Two limits of the models must be allowed for at the parent:
 
@@ -639,6 +649,9 @@ Two limits of the models must be allowed for at the parent:
 The GDS of the base passed signoff's DRC on 65 of the die's 324 windows in
 the clean run at commit c714b61, with the markers of 20 rules that stock
 blocks break too left unjudged, and on six further draws of windows
-(``--seed`` 1 to 6), 134 of the 324 windows in all (runs/release.rst).
-The ECO revision passed signoff's DRC on its own draw of 65 windows
-(commit 4ed7607).
+(``--seed`` 1 to 6). On the release run's base, the same database, the
+run's own draw and fifteen further ones (``--seed`` 1 to 15) passed, 192
+of the 324 windows in all by ``scripts/drc_windows.py``; most of the other
+132 lie over the macro row (runs/release.rst). The ECO revision passed
+signoff's DRC on its own draw of 65 windows (commit 4ed7607, and again in
+the release run).

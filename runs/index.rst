@@ -39,6 +39,8 @@ clean c714b61      fix         +27.0       0.0        +7.6 (9)     0 (11)      0
 clean c714b61 eco  eco         --          --         --           --          (15)       --
 eco 1a120cd        eco         +24.4       0.0        -0.6 (12)    --          0 (4)      5,436.9
 eco 4ed7607        eco         +24.8       0.0        +1.7 (12)    --          0 (4)      5,447.3
+v1.0 2ed885d       fix         +27.0       0.0        +7.6 (9)     0 (11)      0 (4)      5,430.7
+v1.0 2ed885d eco   eco         +24.8       0.0        +1.7 (12)    --          0 (4)      5,447.3
 =================  ==========  ==========  =========  ===========  ==========  =========  =================
 
 early_signoff_checks records size, structure, crossings and gate-level simulation on
@@ -96,4 +98,8 @@ commit c714b61, whose clock trunk has branch repeaters (runs/release.rst);
 its ECO stage stopped in the route step, and eco 1a120cd is the ECO revision made on that base after the route step was
 given longer attempts: SIGNOFF FAIL on hold at FF and one slew in shift
 mode. eco 4ed7607 is the revision made on the same base with a hold target
-of 6 ps: SIGNOFF PASS.
+of 6 ps: SIGNOFF PASS. v1.0 2ed885d is the release run, ``make signoff`` from
+a fresh checkout of commit 2ed885d (release 1.0): the base as in clean
+c714b61 and the ECO revision as in eco 4ed7607, both SIGNOFF PASS; the ECO
+revision was made in the same folder after the first invocation's ECO route
+was killed for memory (runs/release.rst).

@@ -12,21 +12,21 @@ Registers sit on AHB-Lite on a 500 MHz clock. The block is one flat level,
 `binner`, and the ECO revision `binner_eco`, which closes the same layout at
 the next stepping's hold and slew rules.
 
-![Routed layout of the base, clean run at commit c714b61](runs/route.png)
+![Routed layout of the base, release run at commit 2ed885d](runs/route.png)
 
 ## Targets and results
 
-The base column is the clean run of `make signoff` from a fresh checkout of
-commit c714b61 with an empty build folder (runs/release.rst, section "Clean
-run: `make signoff` at commit c714b61"): SIGNOFF PASS, every own check
-passed. That run did not make the ECO revision (its route step stopped on
-one violation); the ECO column is `make eco` and the revision's `signoff`
-run at commit 4ed7607 on that run's base database, an incremental run
-(runs/release.rst, section "The ECO revision at commit 4ed7607"): SIGNOFF
-PASS under `--record`, which writes the figures in place of the record
-check, and every own check passed. Slow is SS, fast FF.
+Both columns are the release run: `make signoff` from a fresh checkout of
+commit 2ed885d (release 1.0) with an empty build folder (runs/release.rst,
+section "Release run: `make signoff` at commit 2ed885d"). The first
+`make signoff` signed off the base and stopped when the kernel killed the
+ECO's router for memory, beside other jobs; in the same folder the ECO
+revision was made again by `make views` and by a second `make signoff`,
+which passed both revisions and every own check. The figures equal those
+of the clean run at commit c714b61 (base) and of the ECO revision at commit
+4ed7607 on its base, which runs/signoff.csv holds. Slow is SS, fast FF.
 
-| Target | Base limit | `binner` (clean run, c714b61) | ECO limit | `binner_eco` (4ed7607) |
+| Target | Base limit | `binner` (release run, 2ed885d) | ECO limit | `binner_eco` (release run, 2ed885d) |
 | --- | --- | --- | --- | --- |
 | Setup at 1.0 GHz, 5% OCV, 30 ps uncertainty | WNS >= 0 | func +27.0 ps SS, +172.7 TT, +251.5 FF; shift +719.1 ps SS | WNS >= 0 | func +24.8 ps SS, +172.4 TT, +252.0 FF; shift +719.1 ps SS |
 | Hold | >= 0 at 5 ps uncertainty | +21.5 ps SS, +12.7 TT, +7.6 FF, both modes | >= 0 at 10 ps | +18.0 ps SS, +8.4 TT, +1.7 FF, both modes |
@@ -42,7 +42,7 @@ check, and every own check passed. Slow is SS, fast FF.
 | Signal routing M2 to M7 | no overflow | no overflow marker after global route (`make grt-overflow`; runs/grt_overflow.rst); detailed routing with no violation; 233,689 um of wire | no violation | signoff's routing check: no violation; 233,872 um of wire |
 | Static IR drop | <= 2% per rail | 1.74% on the worse rail (12.1 mV) | <= 2% | 1.74% (12.2 mV) |
 | Power on the workload (estimate: the SRAMs at the specification's figures) | | 44.7 mW, clock 9.3 mW | | 44.8 mW, clock 9.3 mW |
-| DRC, LVS | no error beyond a stock block's | DRC: 0 judged markers on the 65 windows of the run's draw, and on six further draws (134 of the die's 324 windows in all); LVS: pins and ports match | the same | signoff's drc (65 windows) and lvs checks passed |
+| DRC, LVS | no error beyond a stock block's | DRC: 0 judged markers on the 65 windows of the run's draw, and on fifteen further draws (192 of the die's 324 windows in all, by scripts/drc_windows.py); LVS: pins and ports match | the same | signoff's drc (65 windows) and lvs checks passed |
 | Scan | 8 chains, chain 7 on hclk | chains 0 to 5: 635 flops, chain 6: 632, chain 7: 103 hclk flops; a pattern through all 4,545 on the final netlist | the same | shift through every chain of its netlist |
 | Primitives accepted per cycle, workload | >= 0.8 | 0.903 (sorted workload 1.000) | the same | the same RTL |
 | Beats sent per cycle, workload | >= 0.8 | 0.946 (sorted workload 0.988) | the same | the same RTL |
@@ -51,60 +51,46 @@ check, and every own check passed. Slow is SS, fast FF.
 
 ## Status
 
-The base `binner` is signed off. Closed: the RTL at full size (frozen at
-commit b75787d; a later RTL change needs a reason from a report, a review or
-a failing test), its specification and interface, the reference model and
+Both revisions are signed off at release 1.0, commit 2ed885d, in the
+release run (runs/release.rst).
+
+The base `binner`: closed are the RTL at full size (frozen at commit
+b75787d; a later RTL change needs a reason from a report, a review or a
+failing test), its specification and interface, the reference model and
 the self-checking testbench (all eleven runs pass, coverage above 90% of
 lines and branches, mutants within the bars), the constraints of both
 modes, the flow to GDS on the designed floorplan with scan chains stitched
-and the planned clock trunk along the strip, and `signoff` with SIGNOFF PASS
-in the clean run of `make signoff` at commit c714b61, as in the clean runs
-at commits 2f44d4e, 77f7f7c and 0c07ddd and the fourth run (commit 7cc7d59).
+and the clock trunk along the strip (each spine on a branch repeater, every
+trunk input within the ECO revision's 75 ps: 59.2 ps at SS), and `signoff`
+with SIGNOFF PASS in the release run, as in the clean runs at commits
+c714b61, 2f44d4e, 77f7f7c and 0c07ddd and the fourth run (commit 7cc7d59).
 All its own checks pass there (scan shift through every chain of the final
 netlist, the four-state reset check, hold buffers, SLVT share, the
-floorplan check, the clock report and global route's overflow). On that
-base, `signoff run --release` with the locked limits compared gave SIGNOFF
-PASS (29 passed), and `make views-binner views-check-binner` wrote and read
-back its views (`views-check binner: PASS`, every port within 0.001 ps;
-runs/release.rst). Since
-commit c714b61 each spine of the clock trunk hangs on the root through a
-branch repeater and stands in the middle of its taps, so every trunk input
-lies under the ECO revision's 75 ps (59.2 ps at SS, against 90.9 before):
-the `tool:` row on the revision's slew, and the own data-slew check that
-stood in for it, are gone, and signoff judges the revision's slew unaided
-(runs/clock_tree.rst).
+floorplan check, the clock report and global route's overflow).
+`signoff run --release` with the locked limits compared gave SIGNOFF PASS
+(29 passed) on the release run's base.
 
-Open at the base:
+The ECO revision `binner_eco`: SIGNOFF PASS (29 passed) in the
+release run, with all seven own checks passed (scan shift, four-state,
+clock report, hold buffers, SLVT share, floorplan and the frozen macros and
+supply wiring); `signoff run --release` gave SIGNOFF PASS (30 passed).
+Both revisions' views were written and read back in the release run's
+folder (`views-check`: PASS for each).
 
-- DRC is judged on a draw of the die's windows: 65 of 324 in each run, 134
-  in the seven draws made on the clean run's base (runs/release.rst).
+Open:
 
-The ECO revision `binner_eco` is signed off on the base of the clean run at
-commit c714b61: SIGNOFF PASS (28 passed) from `signoff run
-signoff/binner_eco.toml --record` at commit 4ed7607, with all seven own
-checks passed (scan shift, four-state, clock report, hold buffers, SLVT
-share, floorplan and the frozen macros and supply wiring), and its views
-written and read back (`views-check binner_eco: PASS`). That revision was
-made in an incremental run (the clean run's build folder, every stage up to
-the fix stage reported unchanged), not in a clean `make signoff`. On the way
-(runs/release.rst):
-
-- In the clean run at c714b61 the ECO's first route round ended its three
-  attempts on one violation against a VSS strap, which named no held net,
-  and the revision was not made. Commits 06aeca0 and 1a120cd follow such
-  an attempt with one of up to 30 passes and allow six attempts.
-- At 1a120cd the revision failed signoff on hold at FF (-0.57 ps on two
-  endpoints; the route took up to 3.6 ps of the 3 ps hold target) and on one
-  scan-enable pin at 77.1 ps in shift mode. Commit 4ed7607 repairs hold to
-  6 ps before the route: 149 hold buffers instead of 3, and no hold
-  endpoint or net over its slew target left after the route.
-
-runs/signoff.csv holds the figures of these two sign-off runs (`--record`
-on the base at c714b61 and on the ECO revision at 4ed7607).
+- DRC is judged on a draw of the die's windows: 65 of 324 in each run, 192
+  in the sixteen draws made on the release run's base; most of the other
+  132 lie over the macro row (runs/release.rst).
+- The Liberty models carry the latest clock-to-output only; the earliest is
+  up to 71.5 ps earlier at SS and 39.2 ps at FF (rs_valid), so hold at the
+  parent must allow for it (doc/integration.rst).
+- The SRAMs' timing and power are the kit's typical-only figures; every
+  figure that rests on them is marked as an estimate.
 
 Across the project:
 
-- `.ci/run` runs `make ci` with two jobs, the flow beside signoff's bench. From a clean clone of commit 1a120cd with an empty HOME, on the 15-core machine beside an 8-thread ECO run, it passed in 738 s (12.3 minutes), within the 20-minute aim. Later commits change the ECO's hold target (eco/eco.mk, which `make ci` does not run), documents and runs/signoff.csv.
+- `.ci/run` runs `make ci` with two jobs, the flow beside signoff's bench. From a clean clone of commit 1a120cd with an empty HOME, on the 15-core machine beside an 8-thread ECO run, it passed in 738 s (12.3 minutes), within the 20-minute aim. Later commits change the ECO's hold target and input hash (eco/eco.mk, which `make ci` does not run), documents, runs/signoff.csv and scripts/drc_windows.py, which `make ci` does not run either.
 - The repeater step of `make fix` (flow/eco_buffer.tcl) is a no-op on the
   signed-off block; on the first trunk route its detailed routing did not
   finish (runs/clock_tree.rst).
@@ -122,24 +108,44 @@ at the ports tells them from the design.
 
 ## Release
 
-Release 1.0 is not made, and no commit is tagged v1.0. The base's build
-inputs are those of commit c714b61, whose clean `make signoff` run signed
-it off with every own check passed; the ECO revision's are those of commit
-4ed7607, made on that run's base. `signoff run --release` with the locked
-limits compared: the base SIGNOFF PASS (29 passed, 1,006 s); the ECO
-revision SIGNOFF PASS (30 passed, 509 s) (runs/release.rst). What stands between the project
-and a release is a clean `make signoff` from a fresh checkout of one
-release commit with both revisions passing. It takes about three hours at
-the pinned 8 threads (the base 1 h 33 min in the clean run at c714b61, the
-ECO 82 minutes and its sign-off 6 to 16 at commit 4ed7607), and it has not
-been run at 4ed7607 or later.
+Release 1.0 is commit 2ed885d, tagged v1.0. It rests on the release run,
+`make signoff` from a fresh checkout of that commit with an empty build
+folder and an empty HOME at the pinned 8 threads (runs/release.rst, section
+"Release run: `make signoff` at commit 2ed885d"):
+
+- The first `make signoff` (02:49 to 04:32 UTC, 6,182 s) made the base
+  and signed it off (SIGNOFF PASS, 28 passed, the record check within its
+  bounds) with all seven own checks passed, and then failed: the kernel
+  killed the ECO's router (34.8 GB at its peak) while a `--release` run
+  and three DRC draws shared the machine.
+- `make views views-check`, the run's next step, made the ECO revision
+  in the same folder (80 minutes, the lines of the revision at commit
+  4ed7607) and wrote the base's views; it stopped at the ECO revision's
+  views, which need that revision's sign-off.
+- A second `make signoff` in the same folder (6,259 s, rc=0) signed off the base
+  again and made the ECO revision a third time, since the input hash of
+  `make eco` took in the date line of the base's new parasitics (fixed
+  after the release in commit 07fa3ed); the revision got SIGNOFF PASS and
+  all seven own checks passed. `make views views-check` then passed for
+  both revisions.
+- `signoff run --release` with the locked limits compared: the base
+  SIGNOFF PASS (29 passed, 2,143 s at `-j 2`), the ECO revision SIGNOFF
+  PASS (30 passed, 650 s at `-j 6`).
+
+So every stage was built by make from the empty folder of one checkout, but
+not in a single uninterrupted `make signoff`. The commits after 2ed885d
+change the ECO's input hash (07fa3ed), add scripts/drc_windows.py and
+update documents and run records; none changes the design, the
+constraints or the flow's steps.
 
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off,
 and OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator, Icarus
 Verilog, KLayout and Python 3. Only SIGNOFF PASS from `signoff` counts as
-signed off.
+signed off. At the pinned 8 threads the ECO's route needs about 35 GB of
+memory in the last pass of its first attempt (a peak of 34.8 GB in the
+release run); the base's detailed route peaked at 19.7 GB.
 
 ## Use
 
@@ -160,6 +166,7 @@ signed off.
 | `make eco-headroom LEVEL=...` | setup, hold at 10 ps, slew against 75 ps and free room on one revision's final database (`binner` or `binner_eco`) with its sign-off run's parasitics |
 | `make eco-compare` | the ECO's before-and-after table from both revisions' `eco-headroom` and hold-buffer figures, in build/checks/eco_compare.rst |
 | `make own-checks LEVEL=...` | the project's own checks on one revision's final database: scan shift through every chain, the four-state reset check, the clock report on that revision's sign-off parasitics, hold buffers, SLVT share and the floorplan check, and for the base global route's overflow, for the ECO revision its frozen macros and supply wiring; logs in build/checks/LEVEL |
+| `$PYTHON_EXE scripts/drc_windows.py GDS RUN...` | the die's windows that the DRC draws of the named `signoff` run folders ran on (`--only drc --seed N` gives another draw), counted from their cut layouts, with a map of the die |
 | `make signoff` | both revisions: the base's `signoff` run on `base_fix` and its own checks, then `make eco`, the ECO revision's `signoff` run (signoff/binner_eco.toml) and its own checks; fails at the end if any of them failed |
 
 The build goes to `build/`, which is never committed. CI runs `.ci/run`,
