@@ -117,7 +117,7 @@ folder and an empty HOME at the pinned 8 threads (runs/release.rst, section
   and signed it off (SIGNOFF PASS, 28 passed, the record check within its
   bounds) with all seven own checks passed, and then failed: the kernel
   killed the ECO's router (34.8 GB at its peak) while a `--release` run
-  and three DRC draws shared the machine.
+  and three DRC draws ran beside it.
 - `make views views-check`, the run's next step, made the ECO revision
   in the same folder (80 minutes, the lines of the revision at commit
   4ed7607) and wrote the base's views; it stopped at the ECO revision's
