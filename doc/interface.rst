@@ -91,6 +91,8 @@ touched region is its bounding box clipped to the region, in tiles:
 * tile_x0 = (max(x_min, x0) - x0) / 32 and tile_x1 = (min(x_max, x0 + 127) - x0) / 32
 * tile_y0 and tile_y1 the same in y.
 
+The rules apply as written to a box whose minimum lies above its maximum.
+
 The tile mask of a beat has bit t set when tile t lies in the tile range and no
 edge rejects the tile (s = 32). The mask can be zero.
 
@@ -146,7 +148,7 @@ Bits       Field           Description
 44         buffer          Buffer that the beat comes from
 45         end_of_region   Last beat of this region in this buffer
 46         end_of_buffer   Last beat of this buffer
-47         end_of_pass     The buffer was closed by end_of_pass
+47         end_of_pass     Last beat of a buffer closed by end_of_pass
 63:48      reserved        Zero
 =========  ==============  ========================================================
 
@@ -196,8 +198,9 @@ Registers
 
 Registers are 32 bits wide, at word addresses. Only word accesses (hsize
 3'b010 at an address with haddr[1:0] zero) are accepted. Any other access
-completes with an ERROR response and has no effect. An access to an address
-that holds no register reads zero, ignores a write and completes with OKAY.
+completes at once with an ERROR response and has no effect. An access to an
+address that holds no register reads zero, ignores a write and completes with
+OKAY.
 
 =======  ==============  ======  ===========  =================================================
 Offset   Name            Access  Reset        Description
@@ -216,7 +219,7 @@ Offset   Name            Access  Reset        Description
 0x028    LATENCY_MAX     RW      0            Bits 4:0: largest rescan latency seen, in cycles
 =======  ==============  ======  ===========  =================================================
 
-Unused bits of CONFIG read zero and ignore writes.
+Bits that the map does not name read zero and ignore writes.
 
 STATUS fields:
 
@@ -225,7 +228,8 @@ Bits    Field           Description
 ======  ==============  ===========================================================
 0       OPEN_BUFFER     Index of the open buffer
 1       CLOSE_PENDING   The open buffer is closed and waits to swap
-2       RESCAN_BUSY     A closed buffer is being read by the rescan
+2       RESCAN_BUSY     A closed buffer is being read by the rescan. It falls after
+                        the buffer's last read, while its beats may still wait on rs.
 3       FLUSH_PENDING   A flush was requested and not yet applied
 16:8    SLOTS           Primitives in the open buffer, 0 to 256
 31:17   reserved        Zero
@@ -234,8 +238,8 @@ Bits    Field           Description
 The counters are 32 bits and wrap. A write stores the written value. When a
 counted event falls in the same cycle as the core's update of the counter by a
 write, the written value is stored and that event is not counted.
-LATENCY_MAX takes the larger of its value and each new latency; a write stores
-the written value (bits 4:0).
+LATENCY_MAX takes the larger of its value and each new latency. A write stores
+the written value (bits 4:0), and a new latency in the same cycle is not kept.
 
 Register accesses cross from hclk to clk and back, so each one takes 9 to 10
 hclk cycles of wait states (hreadyout low) at the rated clocks. A read of a
@@ -286,20 +290,20 @@ about 16 wait states.
 Where requests meet
 -------------------
 
-===============================================  ============================================================
-Case                                             Outcome
-===============================================  ============================================================
-Append and rescan on one bank in one cycle       The bank alternates between them. Both complete. The beat
-                                                 order is as in `Beat order`_.
-An append and a swap in one cycle                The swap takes effect first. A primitive waiting to append
-                                                 goes into the newly opened buffer.
-A flush and an end_of_pass primitive             The end_of_pass closes its buffer. The flush then finds the
-                                                 next buffer empty and does nothing, unless primitives
-                                                 accepted before the flush went into it.
-A counter event and an AHB write of it           The written value is stored and the event is not counted.
-An AHB access during a core reset                ERROR, no effect.
-rs_ready low at a buffer end                     The end_of_buffer beat waits. The next buffer's reads go on
-                                                 while the output queue has room, behind it in order.
-A flush while the open buffer waits to swap      The flush waits for the swap and applies to the new buffer.
-GS_ENABLE cleared with primitives in flight      The accepted primitives are binned; no new one is accepted.
-===============================================  ============================================================
+====================================================================  ============================================================
+Case                                                                  Outcome
+====================================================================  ============================================================
+Append and rescan on one bank in one cycle                            The bank alternates between them. Both complete. The beat
+                                                                      order is as in `Beat order`_.
+An append and a swap in one cycle                                     The swap takes effect first. A primitive waiting to append
+                                                                      goes into the newly opened buffer.
+A flush and an end_of_pass primitive                                  The end_of_pass closes its buffer. The flush then finds the
+                                                                      next buffer empty and does nothing, unless primitives
+                                                                      accepted before the flush went into it.
+A counter event or a new latency and an AHB write of that register    The written value is stored and the event is not counted.
+An AHB access during a core reset                                     ERROR, no effect.
+rs_ready low at a buffer end                                          The end_of_buffer beat waits. The next buffer's reads go on
+                                                                      while the output queue has room, behind it in order.
+A flush while the open buffer waits to swap                           The flush waits for the swap and applies to the new buffer.
+GS_ENABLE cleared with primitives in flight                           The accepted primitives are binned; no new one is accepted.
+====================================================================  ============================================================
