@@ -13,7 +13,7 @@ include scripts/checks.mk
 MACRO_VIEWS := $(addprefix build/macros/,fakeram7_256x32.lib fakeram_256x64.lib)
 
 # the flow and the longest check on its database first, for make -j
-ci: place scan-shift bench-ci four-state four-state-bad early check-floorplan check-floorplan-bad scan-shift-bad eco-table-bad
+ci: place scan-shift bench-ci four-state four-state-bad early check-floorplan check-floorplan-bad scan-shift-bad eco-table-bad workload-tiles-bad
 
 macro-views: $(MACRO_VIEWS)
 

@@ -60,7 +60,7 @@
       "+test=flush +hclk_phase_ps=370",
       "+test=random +seed=1 +hclk_phase_ps=610",
       "+test=random +seed=2 +hclk_phase_ps=1450",
-      "+test=workload +hclk_phase_ps=890",
+      "+test=workload +fine_tiles_per_cycle=16 +hclk_phase_ps=890",
       "+test=sorted +hclk_phase_ps=250",
       "+test=stall +hclk_phase_ps=1720",
       "+test=core_reset +seed=3 +hclk_phase_ps=450",

@@ -1044,14 +1044,14 @@ module binner_tb;
   task automatic test_workload();
     real accept_rate;
     real rescan_rate;
-    int fine_tiles;
+    int fine_tiles = 0;
     logic [31:0] latency;
     logic [31:0] conflicts;
+    if (!$value$plusargs("fine_tiles_per_cycle=%d", fine_tiles) || !(fine_tiles == 8 || fine_tiles == 16))
+      fail("+fine_tiles_per_cycle must give the FINE_TILES_PER_CYCLE of the build, 8 or 16");
     load_case("workload");
     measure_stream("workload_", accept_rate, rescan_rate);
 
-    // a full rate burst gives 32 beats in 32 cycles, half rate 16
-    fine_tiles = peak_window_beats >= 24 ? 16 : peak_window_beats >= 12 ? 8 : peak_window_beats / 2;
     ahb_read(LATENCY_MAX_ADDRESS, latency);
     ahb_read(CONFLICTS_ADDRESS, conflicts);
     $display("FIGURE accept_rate %0.3f", accept_rate);
@@ -1059,6 +1059,12 @@ module binner_tb;
     $display("FIGURE fine_tiles_per_cycle %0d", fine_tiles);
     $display("FIGURE max_rescan_latency %0d", latency);
     $display("FIGURE conflict_cycles %0d", conflicts);
+    $display("%0d beats in the busiest 32 cycles", peak_window_beats);
+
+    // a build of 16 tiles rescans one entry a cycle and sends 32 beats in a full-rate burst, one of 8 sends 16
+    if (peak_window_beats != 2 * fine_tiles)
+      fail($sformatf("%0d beats in the busiest 32 cycles, where a build of %0d fine tiles per cycle sends %0d",
+                     peak_window_beats, fine_tiles, 2 * fine_tiles));
     if (accept_rate < 0.8) fail($sformatf("accept rate %0.3f is under 0.8", accept_rate));
     if (rescan_rate * 16 / fine_tiles < 0.8)
       fail($sformatf("rescan rate %0.3f is under 0.8 for %0d fine tiles per cycle", rescan_rate, fine_tiles));
