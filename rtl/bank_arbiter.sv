@@ -22,28 +22,32 @@ module bank_arbiter (
   output logic        event_conflict
 );
 
-  logic [15:0] toggle;
+  logic        toggle;
   logic [15:0] append_request;
   logic [15:0] conflict;
-  logic [15:0] rescan_wins;
+  logic        contested;
+  logic        rescan_wins;
   logic        close_event;
   logic        pending_end_of_pass;
 
   // bank grants
-  // a toggle set means that the rescan wins the next conflict on its bank
+  // One toggle serves every bank, so that the side that lost a conflict wins
+  // the next one on whichever bank it falls. The rescan asks for one bank at
+  // a time, so a cycle holds at most one conflict.
   assign append_request = (append_valid & !append_flush & !close_pending) ? touched : 16'd0;
   assign conflict = append_request & rescan_request;
-  assign rescan_wins = conflict & toggle;
-  assign append_go = append_valid & !close_pending & (rescan_wins == 16'd0);
+  assign contested = conflict != 16'd0;
+  assign rescan_wins = contested & toggle;
+  assign append_go = append_valid & !close_pending & !rescan_wins;
   assign advance = !append_valid | append_go;
   assign write_grant = append_go ? append_request : 16'd0;
-  assign read_grant = rescan_request & ~(conflict & ~toggle);
+  assign read_grant = rescan_request & ~(conflict & {16{!toggle}});
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      toggle <= 16'd0;
+      toggle <= 1'b0;
     end else begin
-      toggle <= toggle ^ conflict;
+      toggle <= toggle ^ contested;
     end
   end
 
@@ -79,7 +83,7 @@ module bank_arbiter (
       event_conflict <= 1'b0;
     end else begin
       event_buffer <= close_event;
-      event_conflict <= rescan_wins != 16'd0;
+      event_conflict <= rescan_wins;
     end
   end
 
