@@ -15,9 +15,9 @@ set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports rst_n]
 # which would drop the registers that the crossing bounds name. Here they
 # name the clocks instead.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk] ;# request toggle, held address and write data into the core
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk] ;# no common edge, so hold has no meaning across this crossing
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk] ;# asynchronous in func, one clock per capture cycle in shift
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk] ;# acknowledge toggle, core reset notice and held read data back to the bus
-set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk] ;# no common edge, so hold has no meaning across this crossing
+set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk] ;# asynchronous in func, one clock per capture cycle in shift
 
 # The scan controls carry a delay on each clock. Their pairings of one clock's
 # delay with the other clock's registers would fall under the bounds above.

@@ -7,3 +7,7 @@ set_case_analysis 0 [get_ports scan_en] ;# shift and its enable change are timed
 source constraints/environment.sdc
 source constraints/ports_func.sdc
 source constraints/crossings.sdc
+
+# hold across the register crossing
+set_false_path -hold -from [all_registers -clock hclk] -to [get_clocks clk] ;# asynchronous clocks, so no common edge
+set_false_path -hold -from [all_registers -clock clk] -to [get_clocks hclk] ;# asynchronous clocks, so no common edge

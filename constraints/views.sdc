@@ -10,3 +10,7 @@ set_case_analysis 0 [get_ports scan_en] ;# shift is timed only in the shift mode
 set_max_transition 100 [current_design]
 
 source constraints/crossings.sdc
+
+# hold across the register crossing
+set_false_path -hold -from [all_registers -clock hclk] -to [get_clocks clk] ;# asynchronous clocks, so no common edge
+set_false_path -hold -from [all_registers -clock clk] -to [get_clocks hclk] ;# asynchronous clocks, so no common edge
