@@ -66,7 +66,8 @@
       "+test=core_reset +seed=3 +hclk_phase_ps=450",
       "+test=core_reset +seed=4 +hclk_phase_ps=1610",
       "+test=ahb_reset +seed=5 +hclk_phase_ps=1130",
-      "+test=registers +hclk_phase_ps=1310"
+      "+test=registers +hclk_phase_ps=1310",
+      "+test=arbitration +hclk_phase_ps=770"
     ]
   },
   "spec": "doc/specification.rst",

@@ -562,6 +562,24 @@ def register_streams():
             Stream("no reset before", later, reset_before=False)]
 
 
+def arbitration_streams():
+    source = Source(31)
+
+    def one_entry_regions():
+        singles = [source.in_region(region) for region in range(REGIONS)]
+        singles[-1] = singles[-1].replace(end_of_pass=True)
+        return singles
+
+    def whole_window(count):
+        window = [rectangle(0, 511, 0, 511, source.tag()) for _ in range(count)]
+        window[-1] = window[-1].replace(end_of_pass=True)
+        return window
+
+    return [Stream("one-entry regions, then whole-window primitives", one_entry_regions() + whole_window(40)),
+            Stream("one-entry regions read during whole-window appends", one_entry_regions() + whole_window(60),
+                   reset_before=False)]
+
+
 CASES = {
     "directed": lambda: directed_streams(),
     "flush": lambda: flush_streams(),
@@ -571,6 +589,7 @@ CASES = {
     "latency": lambda: [workload_stream(89, 320, (99, 199))],
     "resets": lambda: reset_streams(),
     "registers": lambda: register_streams(),
+    "arbitration": lambda: arbitration_streams(),
 }
 
 

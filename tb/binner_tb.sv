@@ -414,6 +414,7 @@ module binner_tb;
   int gs_next = 0;
   int gs_limit = 0;
   int gs_valid_percent = 100;
+  bit gs_every_second = 0;
   bit gs_drive = 0;
   bit gs_abandon = 0;
   bit gs_fired = 0;
@@ -501,7 +502,7 @@ module binner_tb;
       clk_step();
       if (gs_valid && !gs_fired && !gs_abandon) continue;
       gs_abandon = 0;
-      if (gs_drive && gs_next < gs_limit && $urandom_range(99) < gs_valid_percent) begin
+      if (gs_drive && gs_next < gs_limit && $urandom_range(99) < gs_valid_percent && !(gs_every_second && cycle[0])) begin
         gs_valid = 1;
         gs_data = primitive_word(gs_base, gs_next);
       end else begin
@@ -1071,6 +1072,47 @@ module binner_tb;
     if (latency > 8) fail($sformatf("rescan latency %0d is over 8", latency));
   endtask
 
+  // whole-window appends against a rescan of one-entry regions, rs_ready high
+  task automatic test_arbitration();
+    longint beat_base;
+    int accepted_base;
+    int longest_stall = 0;
+    load_case("arbitration");
+    rs_mode = RS_HIGH;
+    gs_valid_percent = 100;
+
+    // one-entry regions, then whole-window primitives offered on every second cycle
+    stream_begin(0);
+    gs_limit = 16;
+    wait_accepted(16);
+    gs_every_second = 1;
+    feed_all();
+    stream_finish();
+    gs_every_second = 0;
+
+    // one-entry regions, read while whole-window primitives come back to back
+    stream_begin(1);
+    gs_limit = 16;
+    wait_accepted(16);
+    beat_base = beats_since_reset;
+    accepted_base = -1;
+    feed_all();
+    while (beats_since_reset < beat_base + 16) begin
+      clk_step();
+      if (beats_since_reset > beat_base && accepted_base < 0) accepted_base = gs_next;
+      if (gs_stuck_cycles > longest_stall) longest_stall = gs_stuck_cycles;
+      if (gs_stuck_cycles > 3)
+        fail($sformatf("gs_ready low for %0d cycles with gs_valid high while the rescan read one-entry regions",
+                       gs_stuck_cycles));
+    end
+    $display("%0d whole-window primitives appended during the 16 reads, gs_ready low for at most %0d cycles",
+             gs_next - accepted_base, longest_stall);
+    if (gs_next - accepted_base < 8)
+      fail($sformatf("only %0d whole-window primitives appended while the 16 one-entry regions were read",
+                     gs_next - accepted_base));
+    stream_finish();
+  endtask
+
   task automatic test_sorted();
     real accept_rate;
     real rescan_rate;
@@ -1512,6 +1554,7 @@ module binner_tb;
       "random": test_random();
       "workload": test_workload();
       "sorted": test_sorted();
+      "arbitration": test_arbitration();
       "stall": test_stall();
       "core_reset": test_core_reset();
       "ahb_reset": test_ahb_reset();
