@@ -8,8 +8,9 @@ floorplan was checked against the macro and cell areas, and the clock, reset
 and test plans were tried on their corner cases. Only faults that could be
 shown with a failing case were kept. Each one was fixed in "Biratnagar-BIN
 specification" and, where it shows at the ports, in "Biratnagar-BIN
-interface". Findings R1 to R12 came from the first reading and R13 to R17
-from a second reading of the plan.
+interface". Findings R1 to R12 came from the first reading, R13 to R17
+from a second reading of the plan, and R18 and R19 from a reading of the
+released design.
 
 Each row gives the case that fails without the fix, its severity, the fix or
 the reason for none, and the run that covers it. High means that a stated
@@ -204,3 +205,28 @@ a synthesis, layout or sign-off run as its run record in runs/.
        the access in progress ends with an ERROR response.
      - bench ``ahb_reset`` (hresetn during a read, a write and a flush write)
        and ``core_reset`` (a read cut by a core reset)
+   * - R18
+     - With a toggle for each bank, the rescan wins a conflict on every bank
+       whose toggle is set. A primitive that touches all 16 regions meets the
+       rescan's read of a new bank in each cycle and loses every time, so
+       gs_ready stays low for up to 16 cycles while the rescan reads a buffer
+       of one-entry regions.
+     - high
+     - One toggle decides every conflict, whichever bank it falls on, and
+       flips in every cycle with a conflict. The rescan reads one bank at a
+       time, so a cycle holds at most one conflict.
+     - bench ``arbitration``: whole-window primitives back to back while the
+       rescan reads 16 one-entry regions, gs_ready low for at most 3 cycles
+   * - R19
+     - The shift mode cut hold between the clk and hclk registers with the
+       reason that the clocks share no edge, but in shift both run from one
+       tester edge. A capture that pulses both would load the crossing's clk
+       flops that hclk registers feed with the value launched in the same
+       pulse, which zero-skew ATPG does not predict.
+     - medium
+     - Capture pulses clk and hclk in separate cycles, as the integration
+       notes state in section Test, and the shift mode's cut gives that
+       reason. Shift cycles select the scan inputs and no chain mixes the
+       clocks.
+     - ``signoff`` timing in mode shift, with each exception's reason in
+       constraints/shift.sdc

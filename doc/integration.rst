@@ -506,6 +506,18 @@ clk, and its paths into the hclk registers are timed from the same budget,
 so the tester may change it between shift and capture. In functional mode
 scan_en and scan_mode must be held at 0.
 
+A capture cycle must pulse clk or hclk, never both. The register crossing's
+hclk registers (the request toggle, the AHB reset hold, and the held word,
+direction and write data) feed clk flops (the first stages of the request and
+AHB reset synchronisers, and reg_word, reg_write and reg_write_data), and its
+clk registers (the acknowledge toggle, the core reset notice and the read
+data) feed hclk flops in the same way. The hclk tree is much shorter than the
+clk tree (section Clocks), so a capture that pulsed both clocks would load
+these flops with the value launched in the same pulse, which ATPG at zero
+skew does not predict. The shift mode's constraints therefore cut
+hold between the two clocks. Shift cycles may pulse both clocks, since
+scan_en selects every flop's scan input and no chain mixes the clocks.
+
 ECO revision
 ------------
 

@@ -158,8 +158,9 @@ Rates and latency
 With no bank conflict the block accepts one primitive in every cycle and sends
 one beat in every cycle. A primitive waits at the append stage until every bank
 that it touches is granted to it in the same cycle. When the append and the
-rescan want one bank, the bank alternates between them, so each side gets an
-access at least every second cycle.
+rescan want one bank, the side that lost the last conflict, on whichever bank
+it fell, wins, so each side gets an access at least every second cycle, also
+when a primitive touches several regions.
 
 Rescan latency is the number of cycles from a bank grant for a rescan read to
 the first cycle in which its beat is on the port (rs_valid high), less the
@@ -293,8 +294,8 @@ Where requests meet
 ====================================================================  ============================================================
 Case                                                                  Outcome
 ====================================================================  ============================================================
-Append and rescan on one bank in one cycle                            The bank alternates between them. Both complete. The beat
-                                                                      order is as in `Beat order`_.
+Append and rescan on one bank in one cycle                            The side that lost the last conflict wins. Both complete.
+                                                                      The beat order is as in `Beat order`_.
 An append and a swap in one cycle                                     The swap takes effect first. A primitive waiting to append
                                                                       goes into the newly opened buffer.
 A flush and an end_of_pass primitive                                  The end_of_pass closes its buffer. The flush then finds the

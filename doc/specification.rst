@@ -126,8 +126,8 @@ Units
        both buffers, close conditions and the write of each touched bank
    * - bank_arbiter
      - clk
-     - Grant of all 16 banks with their alternation toggles, the
-       all-or-nothing append decision, buffer state and swap
+     - Grant of all 16 banks with one alternation toggle for both sides,
+       the all-or-nothing append decision, buffer state and swap
    * - bank_port (16)
      - clk
      - Registered SRAM inputs loaded from the grant, around one sram_256x32
@@ -305,12 +305,16 @@ Arbitration and append
 ----------------------
 
 In every cycle bank_arbiter grants each bank to the append write or to the
-rescan read. The rescan requests one bank at a time. When the append and the
-rescan want the same bank, the bank's toggle decides, and it flips on every
-such conflict, so each side gets the bank at least every second cycle. A
-primitive appends only when every bank that it touches is granted to it in
-the same cycle. Otherwise it waits at the append stage, and the cycle is
-counted in CONFLICTS.
+rescan read. The rescan requests one bank at a time, so a cycle holds at most
+one conflict, on the bank that the rescan wants and the append touches. One
+toggle decides every conflict, whichever bank it falls on: the rescan wins
+when the toggle is set and the append when it is clear, and the toggle flips
+in every cycle with a conflict. A side that loses a conflict therefore wins
+the next one, and each side gets its banks at least every second cycle, also
+when a primitive touches several regions and the rescan moves from bank to
+bank. A primitive appends only when every bank that it touches is granted to
+it in the same cycle. Otherwise it waits at the append stage, and the cycle
+is counted in CONFLICTS.
 
 The touched bits come from the second region-test stage, which is placed at
 the centre, and the rescan's request register is there too. The decision
