@@ -11,9 +11,11 @@ buffer is read back for the rasterizer.
 
 The block is one flat level, ``binner``, with 22 SRAM macros, built on ASAP7
 for a 1.0 GHz core clock. Its size was estimated at 50,000 cells. Synthesis
-at FINE_TILES_PER_CYCLE = 16 gives 32,840 cells (run record
-place_timing_fix), so the estimate is corrected to about 33,000. The ports, formats, binning rules and registers are
-specified in "Biratnagar-BIN interface" and are not repeated here.
+at FINE_TILES_PER_CYCLE = 16 gave 32,840 cells at RTL freeze (run record
+place_timing_fix), so the estimate is corrected to about 33,000. The RTL of
+release 1.3 gives 32,433 (run record arbitration). The ports, formats,
+binning rules and registers are specified in "Biratnagar-BIN interface" and
+are not repeated here.
 
 Data flow
 ---------
@@ -575,23 +577,23 @@ register_bridge and register_file are placed at the east end.
      - 6 x 16.72 x 42 um
      - 4,213 um2
    * - Standard cells with scan
-     - 32,840 cells, flops at their scan twins' size
-     - 4,663 um2
+     - 32,433 cells, flops at their scan twins' size
+     - 4,619 um2
    * - Core area at 52% utilisation
-     - (9,630 + 4,663) / 0.52, macros at their Liberty area
-     - 27,490 um2
+     - (9,630 + 4,619) / 0.52, macros at their Liberty area
+     - 27,402 um2
    * - Core outline at 4.5:1
-     - sqrt(27,490 x 4.5), on the site and row grid
-     - 351.7 x 78.3 um
+     - sqrt(27,402 x 4.5), on the site and row grid
+     - 351.2 x 78.3 um
    * - Macro row
      - 234.1 um of macros, eleven channels of 8.1 um, ten gaps of 1.08 um
-     - 335.9 um
+     - 334.0 um
    * - Bands north and south
      - (78.3 - 42) / 2
      - 18.2 um each
 
 The outline is computed by the flow from the synthesised area, with every
-flop counted at its scan twin's size, and is fixed at RTL freeze. If the macro
+flop counted at its scan twin's size. If the macro
 row does not fit it at 52%, the floorplan is redrawn and the utilisation
 kept. The row is centred and leaves about 8 um at each end of the core.
 
@@ -612,10 +614,14 @@ judged to pass only with no data pin over 75 ps.
 Power grid
 ~~~~~~~~~~
 
-The grid has rails in M1 and M2 along the cell rows, straps in M5 and M6 at a
-pitch of 5.4 um that also run over the macros and land on their M4 supply
-bars, M7 straps at 10.8 um, and a mesh of 1.6 um straps at 4.32 um in M8 and
-M9. M8 and M9 carry no signals, so their straps stand close. The kit's M9 has
+The grid has rails in M1 and M2 along the cell rows, M5 straps at a pitch of
+2.7 um and M6 straps at 5.4 um, which also run over the macros and land on
+their M4 supply bars, M7 straps at 10.8 um, and a mesh of 1.6 um straps at
+4.32 um in M8 and M9. The rows of a pin channel are 5.94 um wide, so at the
+M5 pitch each holds at least two straps and its rails are fed from both
+sides. Above and below a macro the grid keeps out of half the rows' halo,
+so the rail on the edge of the last row has its vias to M5 like every other
+rail. M8 and M9 carry no signals, so their straps stand close. The kit's M9 has
 0.4 ohm a square, and at a 21.6 um pitch most of the drop lay along the M9
 straps between a feed point and the nearest M8 strap. The M9 straps are the
 block's supply pins. The drop analysis feeds the grid at points that model the
