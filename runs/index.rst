@@ -41,6 +41,9 @@ eco 1a120cd        eco         +24.4       0.0        -0.6 (12)    --          0
 eco 4ed7607        eco         +24.8       0.0        +1.7 (12)    --          0 (4)      5,447.3
 v1.0 2ed885d       fix         +27.0       0.0        +7.6 (9)     0 (11)      0 (4)      5,430.7
 v1.0 2ed885d eco   eco         +24.8       0.0        +1.7 (12)    --          0 (4)      5,447.3
+1.3 first base     fix         +22.5       0.0        +7.0 (9)     0           0 (4)      5,382.9
+1.3 base           fix         +29.8       0.0        +7.6 (9)     0 (11)      0 (4)      5,381.3
+1.3 eco            eco         +27.8       0.0        +1.8 (12)    --          0 (4)      5,400.2
 =================  ==========  ==========  =========  ===========  ==========  =========  =================
 
 early_signoff_checks records size, structure, crossings and gate-level simulation on
@@ -103,3 +106,7 @@ a fresh checkout of commit 2ed885d (release 1.0): the base as in clean
 c714b61 and the ECO revision as in eco 4ed7607, both SIGNOFF PASS; the ECO
 revision was made in the same folder after the first invocation's ECO route
 was killed for memory (runs/release.rst).
+The 1.3 rows are runs/arbitration.rst, release 1.3: the RTL with one
+alternation toggle. 1.3 first base failed static IR drop (2.17%), which the
+denser M5 straps of 1.3 base mended; 1.3 base and 1.3 eco are signed off in
+``make signoff`` at commit 2589c37.
