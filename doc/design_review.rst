@@ -126,14 +126,12 @@ a synthesis, layout or sign-off run as its run record in runs/.
        10 ps of hold uncertainty, the long buses are buffered for 75 ps, hold
        repair keeps a margin within the 8% hold-buffer budget, and room is
        left for ECO buffers near the critical logic.
-     - run record runs/release.rst, section "Release run: ``make
-       signoff`` at commit 2ed885d" (release 1.0), and before it section
-       "The ECO revision at commit 4ed7607", on the base of the clean run
-       at commit c714b61: SIGNOFF PASS in both, 370 cells changed (196 added, 167 resized, 7 moved), 0.89%
-       against 3%, hold +1.7 ps at FF at 10 ps, worst slew 71.1 ps at SS
-       against 75, hold buffers 4.06% against 10%; the clock trunk within
-       75 ps since commit c714b61 (59.2 ps at SS). Earlier: runs/eco.rst
-       and ``make eco-compare`` (runs/eco_compare.rst).
+     - run record runs/arbitration.rst (release 1.3): SIGNOFF PASS, 421
+       cells changed (213 added, 195 resized, 13 moved), 1.03% against
+       3%, hold +1.8 ps at FF at 10 ps, worst slew 73.3 ps at SS against
+       75, hold buffers 3.86% against 10% (runs/eco_compare_1_3.rst).
+       Earlier: runs/release.rst (release 1.0), runs/eco.rst and
+       runs/eco_compare.rst.
    * - R11
      - A stage budget of 840 ps assumes 50 ps clock-to-q and no clock
        derate. With the scan flop at SS (about 100 ps) and 5% of a 300 ps

@@ -3,8 +3,8 @@ Biratnagar-BIN integration notes
 
 Biratnagar-BIN is delivered as one flat hard block, ``binner``, built on the
 ASAP7 kit. It is a strip with an aspect ratio of 4.5:1 that holds 22 SRAM
-macros in one row on its centre line and 41,272 standard cells without taps
-and fill (clean run at commit c714b61, runs/release.rst). Geometry setup lies on
+macros in one row on its centre line and 40,852 standard cells without taps
+and fill (release 1.3, runs/arbitration.rst). Geometry setup lies on
 its north long edge and the rasterizer on its south long edge. AHB-Lite and
 scan come in on the east short edge. The core clock clk runs at 1.0 GHz and
 the AHB clock hclk at 500 MHz.
@@ -31,37 +31,32 @@ without a change to its floorplan or grid.
    * - ``binner``, the base
      - 5 ps of hold uncertainty, 100 ps of slew, hold buffers at most 8% of
        the cell area
-     - SIGNOFF PASS in the release run (``make signoff`` from a fresh
-       checkout of commit 2ed885d, release 1.0, runs/release.rst); earlier
-       the clean runs at commits c714b61, 77f7f7c and 2f44d4e and the
-       fourth run
+     - SIGNOFF PASS in release 1.3 (``make signoff`` at commit 2589c37,
+       runs/arbitration.rst)
      - The first stepping
    * - ``binner_eco``
      - The next stepping's rules (section `ECO revision`_)
-     - SIGNOFF PASS in the release run at commit 2ed885d (release 1.0,
-       runs/release.rst); earlier made at commit 4ed7607 on the base of
-       the clean run at commit c714b61, in an incremental run
+     - SIGNOFF PASS in release 1.3 (``make signoff`` at commit 2589c37,
+       runs/arbitration.rst)
      - The next stepping, whose sign-off rules these are, once it is signed
        off
 
-The release run repeated the base of the clean run at commit c714b61 and
-the ECO revision of commit 4ed7607 figure for figure (runs/release.rst,
-section "Release run: ``make signoff`` at commit 2ed885d"), so the figures
-below that name those runs hold for release 1.0 as well.
+Figures below that name release 1.3 come from the runs of that release
+(runs/arbitration.rst).
 
 Only SIGNOFF PASS from ``signoff`` counts as signed off. The base cannot be
-signed off under the next stepping's rules, because it misses hold at 10 ps
-of uncertainty at FF and has data input pins over 75 ps at SS (runs/eco_compare.rst,
-on the fourth run's database).
+signed off under the next stepping's rules, because 138 of its data input
+pins are over 75 ps at SS (worst 89.9 ps), although its hold at 10 ps of
+uncertainty holds +2.6 ps at FF (release 1.3, runs/eco_compare_1_3.rst).
 
 Outline and pins
 ----------------
 
-The outline was computed from synthesis and fixed at RTL freeze, as derived
-in "Biratnagar-BIN specification", section Floorplan. The core is 351.702 x
-78.300 um (runs/place_timing_fix.rst), with a margin of 1.08 um on each side,
-which gives a die of 353.862 x 80.460 um (28,471.7 um2 in the fourth run,
-runs/signoff.csv).
+The outline is computed from the synthesised cell and macro area at the
+starting utilisation, as derived in "Biratnagar-BIN specification", section
+Floorplan. The core is 351.162 x
+78.300 um, with a margin of 1.08 um on each side, which gives a die of
+353.322 x 80.460 um (28,428.3 um2, release 1.3, runs/signoff.csv).
 
 Signal pins are in M5 on the north and south edges and in M4 on the east
 edge. The west edge has no pin. The flow holds clk and rst_n within 3 um of
@@ -73,10 +68,9 @@ placer, and the bits of a bus are not in index order. The LEF gives each pin.
 The table gives the order of the pin groups along each edge, with positions
 of pin centres in um from the die's south-west corner (x on the north and
 south edges, y on the east edge). They are read from the base's final layout
-(variant ``base_fix``, rebuilt with the fourth run's figures in
-runs/clean_rebuild.rst). The ECO revision has the same pins in the same
-places (signoff's frozen check, sixth ECO run, runs/eco.rst). The centre of
-the long edges is at x = 176.931 um.
+(variant ``base_fix``) of release 1.3. The ECO revision has the same pins in
+the same places (signoff's frozen check, runs/arbitration.rst). The centre of
+the long edges is at x = 176.661 um.
 
 .. list-table::
    :header-rows: 1
@@ -89,54 +83,54 @@ the long edges is at x = 176.931 um.
      - Last
    * - North
      - gs_data, first part
-     - 161
-     - 44.172
-     - 154.092
+     - 162
+     - 48.204
+     - 154.956
    * - North
      - clk
      - 1
-     - 179.820
+     - 179.532
      -
    * - North
      - rst_n
      - 1
-     - 179.916
+     - 179.628
      -
    * - North
      - gs_valid
      - 1
-     - 216.876
+     - 217.260
      -
    * - North
      - gs_ready
      - 1
-     - 217.068
+     - 217.548
      -
    * - North
      - gs_data, rest
-     - 95
-     - 236.652
-     - 353.004
+     - 94
+     - 223.404
+     - 352.524
    * - South
      - rs_data, first part
-     - 38
-     - 146.988
-     - 204.204
+     - 35
+     - 146.700
+     - 203.628
    * - South
      - rs_valid
      - 1
-     - 204.300
+     - 203.724
      -
    * - South
      - rs_ready
      - 1
-     - 204.396
+     - 203.820
      -
    * - South
      - rs_data, rest
-     - 26
-     - 204.492
-     - 206.892
+     - 29
+     - 203.916
+     - 206.604
    * - East
      - htrans[0], which the block does not read
      - 1
@@ -146,12 +140,12 @@ the long edges is at x = 176.931 um.
      - scan_in[6:0], scan_out[6:0], scan_en and scan_mode
      - 16
      - 1.452
-     - 62.412
+     - 63.756
    * - East
      - hclk, the other AHB pins, scan_in[7] and scan_out[7], interleaved
-       (hclk at 63.660, scan_in[7] at 64.716, scan_out[7] at 76.524)
+       (hclk at 64.716, scan_in[7] at 64.140, scan_out[7] at 72.300)
      - 89
-     - 63.468
+     - 64.044
      - 79.596
 
 Supply and IR drop
@@ -198,24 +192,24 @@ are therefore estimates.
      - Rail
      - Drop in the block (estimate)
      - Left to the parent
-   * - ``binner``, clean run at commit c714b61 (runs/release.rst)
-     - Worse rail (VSS)
-     - 1.74% (12.1 mV)
-     - 0.26% (1.9 mV)
-   * - ``binner_eco``, commit 4ed7607 (runs/release.rst)
-     - Worse rail (VSS)
-     - 1.74% (12.2 mV)
+   * - ``binner``, release 1.3 (runs/arbitration.rst)
+     - Worse rail (VDD)
+     - 1.12% (7.9 mV)
+     - 0.88% (6.1 mV)
+   * - ``binner_eco``, release 1.3 (runs/arbitration.rst)
+     - Worse rail (VDD)
+     - 1.12% (7.9 mV)
      - 2% less the drop in the block
 
-The base's VDD rail drops 1.69% (11.8 mV). The base draws 44.7 mW on the
-workload, 21.5 mW of it in the macros and 9.3 mW in the clock tree, and the
-ECO revision 44.8 mW (estimates).
+The base's VSS rail drops 1.07% (7.5 mV). The base draws 44.5 mW on the
+workload, 21.5 mW of it in the macros and 9.1 mW in the clock tree, and the
+ECO revision 44.5 mW (estimates).
 
 Clocks
 ------
 
-clk enters on the north edge at x = 179.820 um and hclk on the east edge at
-y = 63.660 um. The two clocks are asynchronous, and the chip need not keep
+clk enters on the north edge at x = 179.532 um and hclk on the east edge at
+y = 64.716 um. The two clocks are asynchronous, and the chip need not keep
 any phase relation between them, because every path between them lies
 inside the block. The register bridge needs an hclk period from 0.8 to 3
 times the clk period, which holds in both modes.
@@ -227,8 +221,7 @@ tree of its own ("Biratnagar-BIN specification", section Clock tree). The
 ECO revision keeps the base's tree unchanged.
 
 The insertion delays below are from ``make clock-report`` on each sign-off
-run's extraction, for the base in the clean run at commit c714b61 and for
-the ECO revision at commit 4ed7607 (runs/release.rst). They are the late
+run's extraction in release 1.3 (runs/arbitration.rst). They are the late
 arrival at the register clock pins, with the 5% derate. The report was not
 run at TT.
 
@@ -244,36 +237,36 @@ run at TT.
      - Spread (ps)
    * - clk
      - SS
-     - 399.1 / 422.7 / 504.6
-     - 105.5
-     - 392.9 / 419.7 / 503.9
-     - 111.0
+     - 406.3 / 430.7 / 496.4
+     - 90.0
+     - 406.3 / 430.5 / 495.4
+     - 89.1
    * - clk
      - FF
-     - 235.3 / 252.4 / 304.9
-     - 69.7
-     - 231.5 / 250.6 / 303.7
-     - 72.1
+     - 240.5 / 259.5 / 300.1
+     - 59.6
+     - 240.4 / 259.3 / 299.2
+     - 58.7
    * - hclk
      - SS
-     - 69.9 / 94.2 / 99.9
-     - 30.0
-     - 69.9 / 94.2 / 100.0
-     - 30.0
+     - 69.2 / 93.7 / 100.0
+     - 30.7
+     - 69.2 / 93.7 / 99.9
+     - 30.6
    * - hclk
      - FF
-     - 40.6 / 55.2 / 59.3
-     - 18.7
-     - 40.6 / 55.2 / 59.4
-     - 18.8
+     - 40.0 / 54.5 / 58.0
+     - 18.1
+     - 39.9 / 54.5 / 58.0
+     - 18.0
 
 The port budgets count from signoff's mean arrival of each clock at the
 block's registers. It is taken midway between each register's early and late
 arrival, and is lower than the clock report's mean. The chip must deliver clk
 to the flops of geometry setup and the rasterizer, and hclk to the AHB
 fabric, at this mean arrival. The registers at the clk ports are
-clocked within 27.7 ps of it at every corner (limit 50 ps), and those at the
-hclk ports within 5.3 ps (clean run at commit c714b61).
+clocked within 15.3 ps of it at every corner (limit 50 ps), and those at the
+hclk ports within 5.8 ps (base, release 1.3).
 
 .. list-table::
    :header-rows: 1
@@ -285,32 +278,31 @@ hclk ports within 5.3 ps (clean run at commit c714b61).
      - FF
      - Run
    * - clk, ``binner``
-     - 396.1
-     - 294.2
-     - 237.1
-     - Clean run at commit c714b61
+     - 403.8
+     - 301.4
+     - 243.9
+     - Release 1.3
    * - hclk, ``binner``
-     - 87.3
-     - 64.3
-     - 51.4
-     - Clean run at commit c714b61
+     - 87.0
+     - 63.8
+     - 50.8
+     - Release 1.3
    * - clk, ``binner_eco``
-     - 393.3
-     - 292.1
-     - 235.4
-     - Commit 4ed7607
+     - 403.6
+     - 301.2
+     - 243.7
+     - Release 1.3
    * - hclk, ``binner_eco``
-     - 87.4
-     - 64.3
-     - 51.5
-     - Commit 4ed7607
+     - 87.0
+     - 63.8
+     - 50.8
+     - Release 1.3
 
 The SRAMs take an early clock. Each has a clock buffer of its own, fed from a
 stage of the tree that clocks it before the registers that launch into it,
 so that the clock rather than a hold buffer on each input covers the SRAM's
-50 ps of input hold. In the clean run at commit c714b61 the clock-tree
-stage put each SRAM 31.1 to 42.3 ps ahead of the registers that launch into
-it at FF, with the estimated wires of that stage (its log's ``macro clock``
+50 ps of input hold. In release 1.3 the clock-tree stage put each SRAM 30.8
+to 45.8 ps ahead of the registers that launch into it at FF, with the estimated wires of that stage (its log's ``macro clock``
 lines); where the routed block leaves less, the ECO revision mends hold at
 the SRAM's inputs on the data side, since the tree is frozen. The table
 gives how far the latest SRAM clock leads the mean of the clk registers, and
@@ -328,16 +320,16 @@ ports.
      - Lead, FF (ps)
      - Input hold at 10 ps, SS (ps)
      - Input hold at 10 ps, FF (ps)
-   * - ``binner``, clean run at commit c714b61 (runs/release.rst)
-     - 48.7
-     - 25.4
-     - not run at 10 ps; +63.1 at 5 ps
-     - not run at 10 ps; +8.1 at 5 ps
-   * - ``binner_eco``, commit 4ed7607 (runs/release.rst)
-     - 46.1
-     - 23.9
-     - +55.9
-     - +5.6
+   * - ``binner``, release 1.3 (runs/arbitration.rst)
+     - 54.4
+     - 27.9
+     - not run at 10 ps; +64.8 at 5 ps
+     - not run at 10 ps; +10.4 at 5 ps
+   * - ``binner_eco``, release 1.3 (runs/arbitration.rst)
+     - 54.3
+     - 27.7
+     - +55.6
+     - +5.3
 
 Timing at the ports
 -------------------
@@ -470,10 +462,9 @@ and only the layout netlist has working chains.
 
 The scan flop has only an inverting output. Data therefore inverts at each
 flop, and a chain of odd length delivers its input inverted at scan_out. The
-lengths are those of the fourth run, which shifted a pattern through all
-4,545 scan flops of the final netlist (runs/signoff_fourth_pass.rst). The
-ECO revision has the same chains, and its scan shift passed through all
-4,545 flops with the inversions below (sixth ECO run, runs/eco.rst).
+lengths are those of release 1.3, whose scan shift passed a pattern through
+all 4,530 scan flops of each revision's final netlist with the inversions
+below (runs/arbitration.rst).
 
 .. list-table::
    :header-rows: 1
@@ -485,12 +476,12 @@ ECO revision has the same chains, and its scan shift passed through all
      - At scan_out
    * - 0 to 5
      - clk
-     - 635
+     - 633
      - Inverted
    * - 6
      - clk
-     - 632
-     - Not inverted
+     - 629
+     - Inverted
    * - 7
      - hclk
      - 103
@@ -541,23 +532,22 @@ among them.
    * - Data slew
      - 100 ps
      - 75 ps on data nets; signoff holds the frozen clock network to it
-       as well, and the base's tree meets it (clock trunk inputs up to
-       59.2 ps at SS, clean run at commit c714b61)
+       as well, and the base's tree meets it (``binner_eco``'s electrical
+       check in release 1.3)
    * - Hold buffers
      - At most 8% of the cell area
      - At most 10% of the cell area
    * - Changed cells (added, resized or moved)
      -
-     - At most 3% of the base's 41,272 cells (1,238)
+     - At most 3% of the base's 40,852 cells (1,225)
    * - Frozen
      -
      - Macros, pins, clock tree and power grid
 
-The revision made at commit 4ed7607 on the base of the clean run at
-commit c714b61 is its result (runs/release.rst). signoff's frozen check
-compares ports, pins, pin order, outline, clock tree, logic and M8, V8 and
-M9 with the base, and ``make eco-frozen`` the 22 macros' places and the
-supply wiring below M8.
+The revision of release 1.3 is made on that release's base
+(runs/arbitration.rst). signoff's frozen check compares ports, pins, pin
+order, outline, clock tree, logic and M8, V8 and M9 with the base, and
+``make eco-frozen`` the 22 macros' places and the supply wiring below M8.
 
 .. list-table::
    :header-rows: 1
@@ -569,30 +559,28 @@ supply wiring below M8.
      - Limit of ``binner_eco``
    * - Changed cells
      -
-     - 370 (196 added, 167 resized, 7 moved), 0.89%
+     - 421 (213 added, 195 resized, 13 moved), 1.03%
      - 3%
    * - Setup WNS, func SS
-     - +27.0 ps
-     - +24.8 ps
+     - +29.8 ps
+     - +27.8 ps
      - At least 0
    * - Hold WNS, FF, both modes
      - +7.6 ps at 5 ps of uncertainty
-     - +1.7 ps at 10 ps
+     - +1.8 ps at 10 ps
      - At least 0
    * - Worst slew, SS / TT / FF
-     - 88.1 / 82.0 / 84.5 ps
-     - 71.1 / 65.0 / 66.2 ps, both modes
+     - 89.9 / 75.2 / 75.2 ps
+     - 73.3 / 64.5 / 64.0 ps, both modes
      - 75 ps
    * - Hold buffers, share of the cell area
-     - 3.87%
-     - 4.06% (3,035 cells)
+     - 3.66%
+     - 3.86% (2,859 cells)
      - 10%
 
-The ``signoff`` run gave SIGNOFF PASS (28 passed), and every own check of
-the revision passed. It was made in an incremental run on the clean run's
-base, not in a clean ``make signoff``. The same ECO with a hold target of 3
-ps (commit 1a120cd) had failed hold at FF by 0.57 ps once routed; the
-target is now 6 ps (runs/release.rst).
+Both revisions got SIGNOFF PASS in the same ``make signoff`` run, and every
+own check of each passed. signoff's goal for the changed cells reads
+1.0165%, because its formula divides by the 41,417 cells of an earlier base.
 
 Hand-off views
 --------------
@@ -640,30 +628,23 @@ compares the LEF's and the models' pins with the netlist's ports, the GDS's
 top cell and extent with the die, reads each SPEF onto the database and each
 SDC onto the netlist, and compares the models' setup, hold and
 clock-to-output at every timed port with the block's own timing at the same
-corner, within 1 ps. The base's views passed (``views-check binner: PASS``,
-``make views-binner views-check-binner`` at commit 1a120cd on the clean run's
-base at commit c714b61, runs/release.rst), and so did the ECO revision's
-(``views-check binner_eco: PASS``, ``make views-binner_eco
-views-check-binner_eco`` at commit 4ed7607). In the release run at commit
-2ed885d, ``make views views-check`` wrote and read back both revisions'
-views again (348 s): ``views-check binner: PASS`` and ``views-check
-binner_eco: PASS``.
+corner, within 1 ps. In release 1.3, ``make views views-check`` after the
+``make signoff`` run at commit 2589c37 wrote and read back both revisions'
+views: ``views-check binner: PASS`` and ``views-check binner_eco: PASS``
+(runs/arbitration.rst).
 
 Two limits of the models must be allowed for at the parent:
 
 - Each clock-to-output arc carries the latest arrival only. The block's
-  earliest clock-to-output is up to 39.1 ps earlier at FF and 71.5 ps at SS
-  (rs_valid, base, clean run at commit c714b61), so hold at the parent must
-  be timed flat or with that margin.
+  earliest clock-to-output is up to 47.0 ps earlier at FF and 83.2 ps at SS
+  (rs_valid, release 1.3, worse of the two revisions), so hold at the
+  parent must be timed flat or with that margin.
 - VDD and VSS appear in the models as plain inputs, so a parent netlist
   written from the models leaves them to be connected by the grid.
 
-The GDS of the base passed signoff's DRC on 65 of the die's 324 windows in
-the clean run at commit c714b61, with the markers of 20 rules that stock
-blocks break too left unjudged, and on six further draws of windows
-(``--seed`` 1 to 6). On the release run's base, the same database, the
-run's own draw and fifteen further ones (``--seed`` 1 to 15) passed, 192
-of the 324 windows in all by ``scripts/drc_windows.py``; most of the other
-132 lie over the macro row (runs/release.rst). The ECO revision passed
-signoff's DRC on its own draw of 65 windows (commit 4ed7607, and again in
-the release run).
+The GDS of release 1.3's base passed signoff's DRC on its sign-off draw of
+65 of the die's 324 windows and on two further draws (``--seed`` 1 and 2),
+120 windows in all by ``scripts/drc_windows.py``, with the markers of 20
+rules that stock blocks break too left unjudged. The other 204 windows were
+not judged. The ECO revision passed signoff's DRC on its own draw of 65
+windows (runs/arbitration.rst).
