@@ -12,85 +12,86 @@ Registers sit on AHB-Lite on a 500 MHz clock. The block is one flat level,
 `binner`, and the ECO revision `binner_eco`, which closes the same layout at
 the next stepping's hold and slew rules.
 
-![Routed layout of the base, release run at commit 2ed885d](runs/route.png)
+![Routed layout of the base, release 1.3](runs/route.png)
 
 ## Targets and results
 
-Both columns are the release run: `make signoff` from a fresh checkout of
-commit 2ed885d (release 1.0) with an empty build folder (runs/release.rst,
-section "Release run: `make signoff` at commit 2ed885d"). The first
-`make signoff` signed off the base and stopped when the kernel killed the
-ECO's router for memory, beside other jobs; in the same folder the ECO
-revision was made again by `make views` and by a second `make signoff`,
-which passed both revisions and every own check. The figures equal those
-of the clean run at commit c714b61 (base) and of the ECO revision at commit
-4ed7607 on its base, which runs/signoff.csv holds. Slow is SS, fast FF.
+Both columns are release 1.3: `make signoff` at commit 2589c37 in a clone
+whose build folder began empty, at the pinned 8 threads (runs/arbitration.rst,
+section "Release 1.3 run"). runs/signoff.csv holds the same figures. Slow is
+SS, fast FF.
 
-| Target | Base limit | `binner` (release run, 2ed885d) | ECO limit | `binner_eco` (release run, 2ed885d) |
+| Target | Base limit | `binner` (release 1.3) | ECO limit | `binner_eco` (release 1.3) |
 | --- | --- | --- | --- | --- |
-| Setup at 1.0 GHz, 5% OCV, 30 ps uncertainty | WNS >= 0 | func +27.0 ps SS, +172.7 TT, +251.5 FF; shift +719.1 ps SS | WNS >= 0 | func +24.8 ps SS, +172.4 TT, +252.0 FF; shift +719.1 ps SS |
-| Hold | >= 0 at 5 ps uncertainty | +21.5 ps SS, +12.7 TT, +7.6 FF, both modes | >= 0 at 10 ps | +18.0 ps SS, +8.4 TT, +1.7 FF, both modes |
-| Max transition | 100 ps | worst pin 88.1 ps at SS (place13643/A), 82.0 TT, 84.5 FF; the clock trunk's inputs up to 59.2 ps at SS | 75 ps | worst pin 71.1 ps at SS (rs_valid), 65.0 TT, 66.2 FF, both modes, the clock trunk's inputs included |
-| Clock-pin slew at TT | 60 ps | worst 38.9 ps | 60 ps | tree frozen, as the base |
-| Port registers around the mean clock arrival | 50 ps | 27.7 ps SS, 20.7 TT, 16.4 FF (clk); 5.3 ps (hclk) | 50 ps | 29.5 ps SS, 22.1 TT, 17.7 FF (clk); 5.3 ps (hclk) |
-| clk insertion, min / mean / max (extracted) | | SS 399.1 / 422.7 / 504.6 ps, spread 105.5; FF 235.3 / 252.4 / 304.9 ps, spread 69.7 | frozen | SS 392.9 / 419.7 / 503.9 ps, spread 111.0; FF 231.5 / 250.6 / 303.7 ps, spread 72.1 |
-| SRAM input hold (estimate: typical-only SRAM timing) | | at 5 ps of uncertainty: +8.1 ps at FF, +63.1 ps at SS | >= 0 at 10 ps | +5.6 ps at FF, +55.9 ps at SS; latest macro 23.9 ps before the register mean at FF |
-| Hold buffers | <= 8% of cell area | 3.87% (2,886 cells) | <= 10% | 4.06% (3,035 cells) |
-| SLVT share of cells | <= 32% | 10.02% | <= 32% | 10.11% |
-| Cells changed by the ECO | | | <= 3% | 370 (196 added, 167 resized, 7 moved), 0.89% of 41,272 |
-| Starting utilisation | 52% | 51.9%; 56.0% routed | frozen | as the base |
-| Signal routing M2 to M7 | no overflow | no overflow marker after global route (`make grt-overflow`; runs/grt_overflow.rst); detailed routing with no violation; 233,689 um of wire | no violation | signoff's routing check: no violation; 233,872 um of wire |
-| Static IR drop | <= 2% per rail | 1.74% on the worse rail (12.1 mV) | <= 2% | 1.74% (12.2 mV) |
-| Power on the workload (estimate: the SRAMs at the specification's figures) | | 44.7 mW, clock 9.3 mW | | 44.8 mW, clock 9.3 mW |
-| DRC, LVS | no error beyond a stock block's | DRC: 0 judged markers on the 65 windows of the run's draw, and on fifteen further draws (192 of the die's 324 windows in all, by scripts/drc_windows.py); LVS: pins and ports match | the same | signoff's drc (65 windows) and lvs checks passed |
-| Scan | 8 chains, chain 7 on hclk | chains 0 to 5: 635 flops, chain 6: 632, chain 7: 103 hclk flops; a pattern through all 4,545 on the final netlist | the same | shift through every chain of its netlist |
-| Primitives accepted per cycle, workload | >= 0.8 | 0.903 (sorted workload 1.000) | the same | the same RTL |
-| Beats sent per cycle, workload | >= 0.8 | 0.946 (sorted workload 0.988) | the same | the same RTL |
+| Setup at 1.0 GHz, 5% OCV, 30 ps uncertainty | WNS >= 0 | func +29.8 ps SS, +159.4 TT, +225.8 FF; shift +744.4 ps SS | WNS >= 0 | func +27.8 ps SS, +159.5 TT, +224.6 FF; shift +744.4 ps SS |
+| Hold | >= 0 at 5 ps uncertainty | +23.6 ps SS, +15.0 TT, +7.6 FF, both modes | >= 0 at 10 ps | +15.2 ps SS, +8.2 TT, +1.8 FF, both modes |
+| Max transition | 100 ps | worst pin 89.9 ps at SS (_45769_/B), 75.2 TT, 75.2 FF | 75 ps | worst pin 73.3 ps at SS (place16634/A), 64.5 TT, 64.0 FF, both modes, the clock trunk's inputs included |
+| Clock-pin slew at TT | 60 ps | worst 43.3 ps | 60 ps | tree frozen, as the base |
+| Port registers around the mean clock arrival | 50 ps | 15.2 ps SS, 14.5 TT, 14.3 FF (clk); 5.7 ps (hclk) | 50 ps | 15.3 ps SS, 14.7 TT, 14.4 FF (clk); 5.6 ps (hclk) |
+| clk insertion, min / mean / max (extracted) | | SS 406.3 / 430.7 / 496.4 ps, spread 90.0; FF 240.5 / 259.5 / 300.1 ps, spread 59.6 | frozen | SS 406.3 / 430.5 / 495.4 ps, spread 89.1; FF 240.4 / 259.3 / 299.2 ps, spread 58.7 |
+| SRAM input hold (estimate: typical-only SRAM timing) | | at 5 ps of uncertainty: +10.4 ps at FF, +64.8 ps at SS | >= 0 at 10 ps | +5.3 ps at FF, +55.6 ps at SS; latest macro 27.7 ps before the register mean at FF |
+| Hold buffers | <= 8% of cell area | 3.66% (2,703 cells) | <= 10% | 3.86% (2,859 cells) |
+| SLVT share of cells | <= 32% | 9.17% | <= 32% | 9.26% |
+| Cells changed by the ECO | | | <= 3% | 421 (213 added, 195 resized, 13 moved), 1.03% of the base's 40,852; signoff's goal reads 1.0165%, since its formula divides by the 41,417 cells of an earlier base |
+| Starting utilisation | 52% | 51.8%; 55.9% routed | frozen | as the base |
+| Signal routing M2 to M7 | no overflow | no overflow marker after global route (`make grt-overflow`); detailed routing with no violation; 232,497 um of wire | no violation | signoff's routing check: no violation; 232,394 um of wire |
+| Static IR drop | <= 2% per rail | 1.12% on the worse rail (VDD, 7.9 mV) | <= 2% | 1.12% (VDD, 7.9 mV) |
+| Power on the workload (estimate: the SRAMs at the specification's figures) | | 44.5 mW, clock 9.1 mW | | 44.5 mW, clock 9.1 mW |
+| DRC, LVS | no error beyond a stock block's | DRC: 0 judged markers on the 65 windows of the run's draw; LVS: pins and ports match | the same | signoff's drc (65 windows) and lvs checks passed |
+| Scan | 8 chains, chain 7 on hclk | chains 0 to 5: 633 flops, chain 6: 629, chain 7: 103 hclk flops; a pattern through all 4,530 on the final netlist | the same | shift through every chain of its netlist |
+| Primitives accepted per cycle, workload | >= 0.8 | 0.896 (sorted workload 1.000) | the same | the same RTL |
+| Beats sent per cycle, workload, at 16 fine tiles per cycle | >= 0.8 | 0.940 (sorted workload 0.988) | the same | the same RTL |
 | Rescan latency, grant to beat | <= 8 cycles | 7, and 8 after a stall | the same | the same RTL |
-| Size (estimate) | about 50,000 cells in the requirements; about 33,000 in the specification's corrected estimate ("Biratnagar-BIN specification", introduction) | 32,840 cells at synthesis, 41,272 routed without taps and fill | | 41,468 cells placed without taps and fill |
+| Append against the rescan, whole-window primitives | each side every second cycle | gs_ready low for at most 1 cycle while the rescan reads 16 one-entry regions (bench `arbitration`) | the same | the same RTL |
+| Size (estimate) | about 50,000 cells in the requirements; about 33,000 in the specification's corrected estimate ("Biratnagar-BIN specification", introduction) | 32,433 cells at synthesis, 40,852 placed without taps and fill | | 41,065 cells placed without taps and fill |
 
 ## Status
 
-Both revisions are signed off at release 1.0, commit 2ed885d, in the
-release run (runs/release.rst).
+Both revisions are signed off at release 1.3, commit 2589c37, in the
+`make signoff` run at commit 2589c37 (runs/arbitration.rst).
 
-The base `binner`: closed are the RTL at full size (frozen at commit
-b75787d; a later RTL change needs a reason from a report, a review or a
-failing test), its specification and interface, the reference model and
-the self-checking testbench (all eleven runs pass, coverage above 90% of
-lines and branches, mutants within the bars), the constraints of both
-modes, the flow to GDS on the designed floorplan with scan chains stitched
-and the clock trunk along the strip (each spine on a branch repeater, every
-trunk input within the ECO revision's 75 ps: 59.2 ps at SS), and `signoff`
-with SIGNOFF PASS in the release run, as in the clean runs at commits
-c714b61, 2f44d4e, 77f7f7c and 0c07ddd and the fourth run (commit 7cc7d59).
-All its own checks pass there (scan shift through every chain of the final
-netlist, the four-state reset check, hold buffers, SLVT share, the
-floorplan check, the clock report and global route's overflow).
+The base `binner`: closed are the RTL at full size, its specification and
+interface, the reference model and the self-checking testbench (all twelve
+runs pass, coverage 100% of lines and branches, mutants within the bars),
+the constraints of both modes with a written reason for every exception in
+each mode that reads it, the flow to GDS on the designed floorplan with scan
+chains stitched and the clock trunk along the strip, and `signoff` with
+SIGNOFF PASS. All its own checks pass there (scan shift through every chain
+of the final netlist, the four-state reset check, hold buffers, SLVT share,
+the floorplan check, the clock report and global route's overflow).
+
+The ECO revision `binner_eco`: SIGNOFF PASS in the same run, with all seven
+own checks passed (scan shift, four-state, clock report, hold buffers, SLVT
+share, floorplan and the frozen macros and supply wiring).
 `signoff run --release` with the locked limits compared gave SIGNOFF PASS
-(29 passed) on the release run's base.
-
-The ECO revision `binner_eco`: SIGNOFF PASS (29 passed) in the
-release run, with all seven own checks passed (scan shift, four-state,
-clock report, hold buffers, SLVT share, floorplan and the frozen macros and
-supply wiring); `signoff run --release` gave SIGNOFF PASS (30 passed).
-Both revisions' views were written and read back in the release run's
-folder (`views-check`: PASS for each).
+on both databases (29 and 30 passed), and `make views views-check` passed
+for both revisions (runs/arbitration.rst, section "After the run").
 
 Open:
 
-- DRC is judged on a draw of the die's windows: 65 of 324 in each run, 192
-  in the sixteen draws made on the release run's base; most of the other
-  132 lie over the macro row (runs/release.rst).
-- The Liberty models carry the latest clock-to-output only; the earliest is
-  up to 71.5 ps earlier at SS and 39.2 ps at FF (rs_valid), so hold at the
-  parent must allow for it (doc/integration.rst).
+- DRC is judged on a draw of the die's windows: 65 of 324 in each run,
+  and 120 on release 1.3's base in the sign-off draw and two more
+  (`--only drc --seed 1` and `--seed 2`, counted by scripts/drc_windows.py);
+  the other 204 were not judged.
+- Release 1.3's stages were built by `make fix` and `make eco` in the
+  clone's empty build folder, and the `make signoff` run at commit 2589c37
+  found them current; no single invocation built every stage.
+- signoff's goal for the ECO's changed cells (signoff/binner_eco.toml)
+  divides by the 41,417 cells of an earlier base, so it reads 1.0165%
+  where the 421 changed cells are 1.03% of this base's 40,852; both lie
+  far under 3%.
+- The Liberty models carry the latest clock-to-output only, so hold at the
+  parent must allow for the earlier one (doc/integration.rst).
 - The SRAMs' timing and power are the kit's typical-only figures; every
   figure that rests on them is marked as an estimate.
 
 Across the project:
 
-- `.ci/run` runs `make ci` with two jobs, the flow beside signoff's bench. From a clean clone of commit 1a120cd with an empty HOME, on the 15-core machine beside an 8-thread ECO run, it passed in 738 s (12.3 minutes), within the 20-minute aim. Later commits change the ECO's hold target and input hash (eco/eco.mk, which `make ci` does not run), documents, runs/signoff.csv and scripts/drc_windows.py, which `make ci` does not run either.
+- `.ci/run` runs `make ci` with two jobs, the flow beside signoff's bench.
+  From a clean clone of commit d3f5d74 with an empty HOME, on the 15-core
+  machine beside an 8-thread layout run and at a lower priority than it,
+  it passed in 650 s (10.8 minutes), within the 20-minute aim. Later
+  commits change documents and run records only.
 - The repeater step of `make fix` (flow/eco_buffer.tcl) is a no-op on the
   signed-off block; on the first trunk route its detailed routing did not
   finish (runs/clock_tree.rst).
@@ -99,44 +100,49 @@ Across the project:
   flow from the clock tree.
 - The block is one level, so flat timing across a hierarchy does not apply.
 
-Known mutant survivors, each within the bars: the advance term of one region
-test's valid flag stuck at 1 (it only clocks a stage-2 register on a bubble,
-which nothing reads), bank 0's SRAM enable stuck at 1 (an idle read whose data
-nothing takes) and an inverted term of the flush marker's sent flag (it can
-send a second marker, which finds an empty buffer and does nothing). No test
-at the ports tells them from the design.
+Known mutant survivors, each within the bars: bank 0's SRAM enable stuck at
+1 (an idle read whose data nothing takes) and an inverted term of the flush
+marker's sent flag (it can send a second marker, which finds an empty buffer
+and does nothing). No test at the ports tells them from the design.
 
-## Release
+## Releases
 
-Release 1.0 is commit 2ed885d, tagged v1.0. It rests on the release run,
-`make signoff` from a fresh checkout of that commit with an empty build
-folder and an empty HOME at the pinned 8 threads (runs/release.rst, section
-"Release run: `make signoff` at commit 2ed885d"):
+A release is named by its commit. Each rests on the `make signoff` run
+named here.
 
-- The first `make signoff` (02:49 to 04:32 UTC, 6,182 s) made the base
-  and signed it off (SIGNOFF PASS, 28 passed, the record check within its
-  bounds) with all seven own checks passed, and then failed: the kernel
-  killed the ECO's router (34.8 GB at its peak) while a `--release` run
-  and three DRC draws ran beside it.
-- `make views views-check`, the run's next step, made the ECO revision
-  in the same folder (80 minutes, the lines of the revision at commit
-  4ed7607) and wrote the base's views; it stopped at the ECO revision's
-  views, which need that revision's sign-off.
-- A second `make signoff` in the same folder (6,259 s, rc=0) signed off the base
-  again and made the ECO revision a third time, since the input hash of
-  `make eco` took in the date line of the base's new parasitics (fixed
-  after the release in commit 07fa3ed); the revision got SIGNOFF PASS and
-  all seven own checks passed. `make views views-check` then passed for
-  both revisions.
-- `signoff run --release` with the locked limits compared: the base
-  SIGNOFF PASS (29 passed, 2,143 s at `-j 2`), the ECO revision SIGNOFF
-  PASS (30 passed, 650 s at `-j 6`).
-
-So every stage was built by make from the empty folder of one checkout, but
-not in a single uninterrupted `make signoff`. The commits after 2ed885d
-change the ECO's input hash (07fa3ed), add scripts/drc_windows.py and
-update documents and run records; none changes the design, the
-constraints or the flow's steps.
+- Release 1.0 is commit 2ed885d. It rests on the release run, `make signoff`
+  from a fresh checkout of that commit with an empty build folder and an
+  empty HOME at the pinned 8 threads, made in two invocations in one folder
+  (runs/release.rst, section "Release run: `make signoff` at commit
+  2ed885d").
+- Release 1.1 is commit f16684d: the interface states six outcomes that it
+  had left open (RESCAN_BUSY after a buffer's last read, end_of_pass on the
+  last beat only, boxes whose minimum lies above their maximum, a write of
+  LATENCY_MAX against a new latency, the ERROR response of a non-word access
+  at once, unnamed bits). It changes doc/interface.rst alone, so it rests on
+  release 1.0's run at commit 2ed885d.
+- Release 1.2 is commit 7c21f74: the workload run takes the fine tiles per
+  cycle from the build (`+fine_tiles_per_cycle`) and fails when the busiest
+  32 cycles disagree with it; `make workload-tiles-bad` shows it failing on
+  a half-rate rescan (runs/bench_tiles.rst). It changes the bench, its case
+  list and a check, and neither the RTL nor the layout, so its layout rests
+  on release 1.0's run at commit 2ed885d; its bench, coverage and mutants
+  passed under `signoff` at commit 7c21f74 (rescan 0.946 entries per cycle
+  at 16 tiles). The next sign-off run, release 1.3's, gives 0.940.
+- Release 1.3 is commit 2589c37: one alternation toggle for all banks, so
+  that a primitive of several regions wins every second conflict with the
+  rescan, with the bench's `arbitration` run; the shift mode's hold cut
+  across the register crossing with the reason that a capture cycle pulses
+  one clock only; and the power grid's M5 straps at 2.7 um with vias on
+  the rails beside the macros' top and bottom edges, which the first layout
+  of the new RTL needed for its IR drop (2.17% before). It rests on `make
+  signoff` at commit 2589c37 (runs/arbitration.rst, section "Release 1.3
+  run").
+  The ECO's corner patches (eco/corner_patch.py) found nothing to patch
+  in this run, since the corner rounds left no violation (65, 19, 6, 2,
+  0), as in release 1.0. They stay in `make eco` as its last step, which
+  acts only on a violation that the rounds leave; they last changed wiring
+  in the clean run at commit 77f7f7c (runs/release.rst).
 
 ## Tools
 
@@ -153,6 +159,7 @@ release run); the base's detailed route peaked at 19.7 GB.
 | --- | --- |
 | `make ci` | the test that CI runs: lock, design, bench, coverage and mutants in `signoff`, the four-state check, the flow through global placement, `signoff --early` on the placed database, the floorplan check and the scan shift, with the project's own checks also run on their bad inputs |
 | `make bench` | the testbench on the RTL under `signoff` |
+| `make workload-tiles-bad` | the workload run on the RTL with tests/cases/rescan_half_rate.patch (a rescan held to half rate at 16 fine tiles per cycle), built with Verilator; passes only when the run fails on its busiest 32 cycles |
 | `make synth`, `make floorplan`, `make place` | the flow stages, each rerun only when its inputs' content changes |
 | `make cts`, `make grt`, `make route`, `make final` | clock tree (the trunk along the strip), global route, detailed route and GDS; global route keeps a routing reserve over one region (flow/grt_reserve.tcl), ends with SLVT repeaters on each net with a data pin over 75 ps, again on a repeater's own net, and fails if the written database, read afresh, still has one |
 | `make fix` | the last hold and slew misses of the routed block, closed by threshold-voltage swaps that move no wire (path buffers, an SRAM's clock feed, launching registers, drivers of slow pins); then a repeater, with incremental routing, on each net with a pin still over 90 ps (none on the signed-off block); then the final database and GDS in variant `base_fix`, which sign-off reads |
